@@ -1,0 +1,418 @@
+Tiller-ITE interface
+====================
+
+Tiller-ITE checks 4 KiB blocks against a binary SHA-256 hash tree and updates
+the tree when dirty blocks are written back. This note gives what is seen at
+the ports of ``tiller_top`` and of the lane partition ``tiller_lane``. It is
+the document that the testbenches and the reference model are written from.
+The hash is SHA-256 as FIPS 180-4 defines it.
+
+Tree
+----
+
+The tree has its leaves at level D, where D is configured from 9 to 12.
+Nodes are numbered in heap order: the root is node 1 at level 0, and the
+children of node n are nodes 2n (left) and 2n+1 (right). A node at level L
+has an index from 2^L to 2^(L+1) - 1. Block j (0 to 2^D - 1) is the leaf
+node 2^D + j.
+
+- A leaf digest is SHA-256 of the 4096-byte block.
+- A node digest is SHA-256 of the 64-byte message made of its left child's
+  digest followed by its right child's.
+
+The two children of node p form pair p. Pairs of nodes at levels 1 to 8
+(pairs 1 to 255) are pinned on chip. Pairs of nodes at levels 9 to D are
+cached. The root itself is held on chip with the pinned pairs.
+
+Digests, data and byte order
+----------------------------
+
+A 256-bit digest is carried with its first byte in bits 255:248. In SHA-256
+terms, hash word H0 sits in bits 255:224 and H7 in bits 31:0. Block data is
+carried the same way: the first ingress beat of a block holds block bytes 0
+to 31, byte 0 in ``s_axis_tdata[255:248]``. Egress words carry a digest as
+four words, bits 255:192 first.
+
+Ports of tiller_top
+-------------------
+
+=================== ===== ======= ============================================
+port                dir   clock   function
+=================== ===== ======= ============================================
+clk                 in            core clock, 900 MHz
+rst_n               in    async   core reset, active low
+cclk                in            block-cache clock, 1.0 GHz, asynchronous
+crst_n              in    async   block-cache reset, active low
+s_axis_tdata[255:0] in    clk     ingress data
+s_axis_tvalid       in    clk     ingress beat valid
+s_axis_tready       out   clk     ingress beat accepted
+s_axis_tlast        in    clk     last beat of a packet
+s_axis_tid[4:0]     in    clk     slot of a job packet
+s_axis_tuser[2:0]   in    clk     packet kind
+m_axis_tdata[63:0]  out   cclk    egress data
+m_axis_tvalid       out   cclk    egress word valid
+m_axis_tready       in    cclk    egress word accepted
+m_axis_tlast        out   cclk    last word of a message
+m_axis_tuser[1:0]   out   cclk    message kind
+scan_en             in    both    scan shift enable
+scan_in[7:0]        in    both    scan chain inputs
+scan_out[7:0]       out   both    scan chain outputs
+=================== ===== ======= ============================================
+
+Both streams follow the AXI4-Stream handshake. A beat or word is transferred
+in a cycle in which valid and ready are both high. Once the block raises
+``m_axis_tvalid`` it holds the word and its sideband unchanged until the
+word is taken, except while ``crst_n`` resets the egress side.
+
+The scan ports are functional only in scan shift. In functional operation
+``scan_en`` must be held low.
+
+Slots and engines
+-----------------
+
+The block has ``4 x ENGINES`` slots, one for each round engine. ENGINES is
+the number of engines in a lane and is 4 in this revision, so slots 0 to 15
+are used. Slot s runs on engine ``s mod ENGINES`` of lane ``s / ENGINES``.
+Each slot holds at most one job at a time. A job is a verify, an update or a
+pin fill. A packet whose ``s_axis_tid`` names a slot of 4 x ENGINES or more
+is taken and discarded.
+
+Ingress packets
+---------------
+
+``s_axis_tuser`` gives the kind of a packet and must be equal on all of its
+beats. ``s_axis_tlast`` marks its last beat.
+
+===== ============= =========================================================
+tuser packet        beats
+===== ============= =========================================================
+0     verify        header, 128 block beats
+1     update        header, 128 block beats of the new block, old leaf digest
+2     node fetch    D - 8 sibling digests, for the job in the slot
+3     pin fill      header, left child digest, right child digest
+4     configuration header, root digest
+5     command       header
+6, 7  reserved      taken and discarded
+===== ============= =========================================================
+
+Header fields (other bits must be zero and are not read):
+
+============= ========= ======================================================
+packet        bits      field
+============= ========= ======================================================
+verify        11:0      leaf index j (0 to 2^D - 1)
+update        11:0      leaf index j (0 to 2^D - 1)
+pin fill      7:0       pair index p (1 to 255)
+configuration 3:0       depth D (9 to 12)
+configuration 7:4       register select: 0 root and depth, others reserved
+command       3:0       command: 1 flush, 2 key epoch swap (reserved)
+============= ========= ======================================================
+
+The node fetch of a job carries the sibling of each node on the path at
+levels D down to 9: beat k (k = 0 for the first) is the sibling of the path
+node at level D - k. The fabric sends a node fetch for every verify and
+update, in the same slot, at any time after the job's header.
+
+Fabric rules
+------------
+
+The fabric must keep these rules. The block checks none of them. A fabric
+that breaks the last one gets FAIL verdicts, never a corrupt tree.
+
+- A slot's next job may be started before the slot's release message for the
+  current job. Before that release the fabric sends at most the header and
+  the first two chunks (four block beats) of the next job, and none of its
+  node fetch or pin-fill digests.
+- An update's old leaf digest is the last beat of its packet.
+- Configuration and command packets may be sent at any time, between the
+  packets of other slots.
+- A job in the same level-8 subtree as an earlier update is sent only after
+  that update's verdict.
+
+A block beat for a slot whose staging is full, and a beat that the block
+cannot take for any other reason, is held off with ``s_axis_tready`` low.
+The block takes beats of other slots only after that beat, so the stream is
+handled in order.
+
+Egress messages
+---------------
+
+Every message starts with a word whose bits 63:62 give its kind, equal to
+``m_axis_tuser`` on all of its words. ``m_axis_tlast`` marks its last word.
+
+===== ============== ===== ==================================================
+tuser message        words fields
+===== ============== ===== ==================================================
+0     verdict        1     61:57 slot, 56:55 job kind, 54 pass, 11:0 index
+1     node write-back 5    word 0: 51:48 level, 12:0 node index;
+                           words 1 to 4: digest bits 255:192 to 63:0
+2     slot release   1     61:57 slot
+3     flush done     1     none
+===== ============== ===== ==================================================
+
+The job kind in a verdict is 0 for a verify, 1 for an update and 2 for a pin
+fill. The index is the job's leaf index or pair index. The pass bit is 1 for
+PASS and 0 for FAIL. All other bits are zero.
+
+Jobs
+----
+
+Verify
+~~~~~~
+
+The block computes the leaf digest of block j and walks up the path. At
+each level L from D to 9 it looks up pair ``(2^D + j) >> (D - L + 1)`` in
+the node cache. The first level at which the pair is cached and valid gives
+the compare. At level 8 the pinned pair gives it. The verdict is PASS when
+the computed node equals the stored one and FAIL otherwise. A verify that
+reaches a pinned pair that is not valid returns FAIL.
+
+A pair that is not cached on the way is installed as a pending line, made
+of the computed node and its staged sibling, and is owned by the verify. The
+owner makes its pending lines valid on PASS and drops them on FAIL. No other
+job compares against a pending line, replaces it or installs the same pair.
+When neither way of the set is free (invalid, or valid and not pending) no
+line is installed.
+
+Update
+~~~~~~
+
+An update of leaf j carries the new block and the old leaf digest. The block
+computes the new leaf digest, then checks the old path: from the old leaf
+digest it computes each node up to level 8, and compares it with the cache
+at every level where its pair is cached and valid and with the pinned pair at
+level 8. Every sibling at levels D to 9 is taken from the node fetch. Any
+mismatch, or a pinned pair that is not valid, gives FAIL, and nothing is
+written.
+
+When the check passes, the new leaf digest is walked to the root with the
+same staged siblings at levels D to 9 and the pinned siblings above. Each new
+node is written where it is held: into its cache line if that line is valid,
+into its pinned pair at levels 1 to 8, and into the root. For every node at
+levels 9 to D a node write-back is sent, whether or not it was cached. The
+PASS verdict is sent once level 9 has been written. The slot is released
+once the root has been written. Pinned nodes that an update changed are
+dirty until a flush writes them out.
+
+Pin fill
+~~~~~~~~
+
+A pin fill of pair p (children 2p and 2p + 1) computes the digest of the two
+given children and compares it with node p, which must be valid: the root
+for p = 1, otherwise the node held in pinned pair ``p >> 1``. The pair is
+invalid from the start of the check. On a match it is written and made
+valid, and the verdict is PASS. Otherwise it stays invalid and the verdict
+is FAIL. A pin fill never sets a dirty bit.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet with select 0 sets the depth D and the root. It waits
+until every job that was admitted before it has finished, and it holds every
+later job's compares and writes until it completes. It then clears the valid,
+pending and dirty state of every cache line and pinned pair, with
+``s_axis_tready`` low for the 256 cycles that this takes, and makes the root
+valid. Pinned pairs must then be filled again, level by level from pair 1.
+
+Commands
+~~~~~~~~
+
+Flush waits like a configuration. It then sends a node write-back for every
+dirty pinned node and the root (level and node index as above), clears their
+dirty bits, and sends a flush-done message after the last write-back. Key
+epoch swap is reserved for the keyed revision and is taken and discarded.
+
+Slot release
+~~~~~~~~~~~~
+
+A slot-release message is sent when a job's engine can take the next job:
+after the verdict of a verify or pin fill, after a FAIL verdict of an update,
+and after the root write of a passing update. It always follows the job's
+verdict.
+
+Egress room
+~~~~~~~~~~~
+
+The egress FIFO holds 64 words. Room for a message is reserved just before
+the step of a job that can produce it, and only that step waits for room.
+Job starts and block beats never wait for egress room. No result waits on a
+full FIFO and no message is lost, however long ``m_axis_tready`` stays low.
+
+Order
+-----
+
+Messages of one job leave in this order: write-backs from level D upward,
+verdict, slot release (the update's verdict comes after its level-9
+write-back). Messages of different jobs interleave freely, except for the
+rules below. Jobs are ordered by admission, which is the order of their
+headers on ingress (for a slot's next job, the release of its current job
+if that comes later).
+
+Where requests meet on one node, pair or resource, the outcome is:
+
+============================== ===============================================
+case                           outcome
+============================== ===============================================
+verify, then update in the     the update's first write waits until the verify
+same pair or subtree           has finished; the verify sees the old tree
+update, then verify on its     the verify's compare at each level waits until
+path                           the update has written that level; it sees the
+                               new tree (FAIL if its siblings were fetched
+                               before the update's verdict)
+update, then update sharing a  writes keep admission order at every shared
+pinned ancestor                node; both changes reach the root
+pin fill, then pin fill of a   the child's check waits for the parent's write
+child pair
+pin fill, then verify or       the later job waits for the pin fill's write
+update reading that pair
+install against eviction       a pending line is never replaced; a valid line
+                               may be replaced by an install
+two verifies missing on the    the first installs the pair; the second neither
+same pair                      compares against it nor installs it
+verify, then verify            free order
+flush or configuration         waits for every earlier job; later jobs'
+against traffic                compares and writes wait for it
+flush, then update             the update's pinned writes come after the flush
+                               write-backs and stay dirty
+two configurations or flushes  in ingress order
+============================== ===============================================
+
+Resets
+------
+
+``rst_n`` and ``crst_n`` may be asserted at any time. Each passes through a
+two-flop synchronizer in its own clock, so the logic behind it enters and
+leaves reset on clock edges. While a reset is active, no port behind it
+accepts a transfer.
+
+======================== ====================================================
+reset                    effect
+======================== ====================================================
+rst_n alone              The core, the lanes and the FIFO write side reset.
+                         Jobs in flight are lost without verdicts.
+                         ``s_axis_tready`` is low during the reset and for
+                         the 256-cycle initialization that follows it.
+                         A message whose last word was not yet written is
+                         dropped whole; every complete message already in
+                         the FIFO is still delivered.
+crst_n alone             The FIFO read side and ``m_axis_`` reset.
+                         ``m_axis_tvalid`` is low during the reset. Delivery
+                         then restarts at the first word of the message that
+                         was in progress. The core holds its messages back
+                         through egress room meanwhile.
+both together            All of the above, and the FIFO is emptied.
+======================== ====================================================
+
+Minimum lengths:
+
+- ``rst_n`` must stay low for at least 16 cycles of ``clk``.
+- ``crst_n`` must stay low for at least 16 cycles of ``cclk``.
+- To empty the FIFO, both must be low together for at least 16 cycles of
+  each clock.
+
+A reset shorter than this may leave the domain in an undefined state until
+the next reset of the required length. After reset the cache and pinned
+pairs are invalid, D is 12 and the root is not valid, so every verify FAILs
+until a configuration and pin fills have been sent.
+
+Ports of tiller_lane
+--------------------
+
+Each lane holds ENGINES round engines and two 64x64 staging macros, and has no
+state that the top does not drive. It is clocked by ``clk`` and reset by the
+top's synchronized core reset ``rst_n`` (synchronous, active low). Its job
+bus comes from the dispatcher on the west edge, and its results leave on the
+east edge. The lane has no busy output. The dispatcher keeps the timing rules
+below, because every transfer has a fixed length.
+
+================== ===== ======================================================
+port               dir   function
+================== ===== ======================================================
+clk                in    core clock
+rst_n              in    synchronized core reset, active low
+job_valid          in    transfer valid
+job_kind[2:0]      in    transfer kind
+job_engine[2:0]    in    engine 0 to ENGINES - 1
+job_entry[1:0]     in    staging entry
+job_beat           in    beat within a chunk (0 for bytes 0 to 31)
+job_left[1:0]      in    node message left operand source
+job_right[1:0]     in    node message right operand source
+job_first          in    block starts from the initial hash value
+job_pad            in    block is the leaf padding block
+job_echo           in    node job returns its staged operand too
+job_tag[2:0]       in    tag returned with the result
+job_epoch          in    key epoch select (keyed revision)
+job_level[3:0]     in    node level (keyed revision)
+job_index[11:0]    in    node index within its level (keyed revision)
+job_data[255:0]    in    beat, digest or sibling
+res_valid          out   result valid
+res_engine[2:0]    out   engine that produced the result
+res_tag[3:0]       out   bit 3: data passed through; bits 2:0: job_tag
+res_digest[255:0]  out   result digest or data
+scan_en            in    scan shift enable
+scan_in[7:0]       in    scan chain inputs
+scan_out[7:0]      out   scan chain outputs
+================== ===== ======================================================
+
+The keyed-revision inputs are carried now so that the keyed drop changes no
+pin. This revision does not read them.
+
+Each engine holds its digest register (own), a held register, a 512-bit
+block buffer and a two-chunk share of the data staging and four sibling
+entries of the sibling staging.
+
+Operand sources for ``job_left`` and ``job_right``: 0 own digest, 1 held
+register, 2 ``job_data``, 3 sibling entry ``job_entry``. At most one of the
+two may be 3.
+
+Transfers. Cycle t is the cycle in which ``job_valid`` is high at the lane's
+pins.
+
+=== ========== ==============================================================
+kind name       action
+=== ========== ==============================================================
+0   stage data writes ``job_data`` into data entry ``job_entry`` (0 or 1)
+               of the engine, bytes 0 to 31 (beat 0) or 32 to 63 (beat 1)
+1   stage sib  writes ``job_data`` into sibling entry ``job_entry``
+2   hold       held register takes ``job_data``
+3   swap       own digest and held register exchange
+4   load       block buffer quarter ``job_entry`` takes quarter
+               ``job_entry`` of data entry ``job_beat``
+5   block      compresses the block buffer (or, with ``job_pad``, the leaf
+               padding block) into the own digest; with ``job_first`` it
+               starts from the initial hash value
+6   node       own digest becomes SHA-256 of the message made of the left
+               and right operands; the result leaves at t + 134; with
+               ``job_echo`` the staged operand also leaves at t + 4, marked
+               as passed through
+7   pass       the left operand leaves at t + 4, marked as passed through
+=== ========== ==============================================================
+
+A quarter is 16 bytes: quarter q of a chunk holds bytes 16q to 16q + 15,
+and buffer quarter q becomes message words 4q to 4q + 3.
+
+Timing rules that the dispatcher keeps for each lane:
+
+- At most one transfer per cycle.
+- A stage data or stage sib at t writes the staging in cycles t + 1 and
+  t + 2: no other stage transfer at t + 1, and no read of that entry before
+  t + 3.
+- A load at t reads the staging at t + 1. A node with a staged operand and a
+  pass of a staged entry read it at t + 1 and t + 2: no transfer that reads
+  the staging at t + 1.
+- A block at t keeps the engine busy up to t + 64. The engine's next block,
+  node, swap or pass of the own digest may come at t + 65, and sees the
+  block's result.
+- A node at t keeps the engine busy up to t + 133; its next transfer of those
+  kinds may come at t + 134.
+- The loads of a block's buffer come after the previous block and at least
+  two cycles before the block that uses them.
+- A hold may come at any time, except in the three cycles after a node or
+  pass that reads the held register.
+- Results of one lane never meet in one cycle.
+
+A node result appears on ``res_`` at exactly t + 134, which is the node
+latency from the west port to the east port. ``res_valid`` is high for one
+cycle per result. After ``rst_n``, every engine is idle and ``res_valid`` is
+low. The staging and the engines' registers are not cleared, and a transfer
+must not read what it has not written.

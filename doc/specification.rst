@@ -1,0 +1,336 @@
+Tiller-ITE specification
+========================
+
+Tiller-ITE is the block-integrity engine of the storage DPU. It checks every
+4 KiB block that the block cache pulls from untrusted DRAM against a binary
+SHA-256 hash tree, and updates the tree when dirty blocks are written back.
+It is built in ASAP7 at 900 MHz as four identical lane partitions
+(``tiller_lane``, instances ``u_lane0`` to ``u_lane3``) under one top level
+(``tiller_top``). What is seen at the ports is in the interface note
+(Tiller-ITE interface). This note is the plan: how the block is built, how
+it is clocked and reset, and how it is laid out.
+
+The round engine follows the iterative design of the reference paper on an
+iterative SHA-256 hardware implementation (one round per cycle, 65 cycles a
+block). Its message-schedule equation misprints one term, so we use FIPS
+180-4: W(t) = σ1(W(t-2)) + W(t-7) + σ0(W(t-15)) + W(t-16).
+
+Units
+-----
+
+===== ================== =======================================================
+level unit               contents
+===== ================== =======================================================
+top   ingress parser     ``s_axis_`` interface, packet decode, depth register
+top   dispatcher         slot scoreboard, chunk sequencing, job bus to the four
+                         lanes (one registered copy a lane), result-slot
+                         reservation
+top   ordering           32-entry in-flight table, walk sequencing, verdicts,
+      controller         egress room
+top   node cache         four 256x256 macros (``pin_left``, ``pin_right``,
+                         ``way_left``, ``way_right``) and the 256x64 tag array
+top   egress             64x64 two-clock FIFO, pointer crossing, ``m_axis_``
+                         on ``cclk``
+lane  staging            two 64x64 1R1W macros, 128 bits a cycle each way
+lane  round engines      ENGINES iterative SHA-256 engines
+lane  result port        ``res_`` register on the east edge
+===== ================== =======================================================
+
+Data flow
+---------
+
+Block data enters on the west edge, goes to a lane's staging and is hashed
+there. Every digest that the node cache needs leaves a lane on its east port,
+either computed (a node job) or passed through (a pass job). The top has no
+west-to-east bus of its own. Data from the node cache goes back to the lanes
+as ``job_data`` over the 256-bit sibling bus, east to west.
+
+The dispatcher issues every job-bus transfer, and every transfer has a fixed
+length, so it knows when each engine is free and when each result will leave
+a lane. It reserves a result slot for every transfer that makes a result, so
+that results of all four lanes reach the ordering controller at least
+``RESULT_SPACING`` (8) cycles apart. The controller then handles one result
+at a time, with no queue and no back-pressure on ``res_``.
+
+Leaf hashing
+~~~~~~~~~~~~
+
+A chunk is 64 bytes, two ingress beats. Each engine owns two chunk entries of
+the data staging. The dispatcher writes a beat with a stage-data transfer,
+loads a staged chunk into the engine's block buffer with four loads while the
+previous block is compressed, and starts the block with a block transfer the
+cycle the engine becomes free. So a leaf takes 65 blocks of 65 cycles, and
+the engine is never idle between blocks of one leaf. The 65th block is the
+constant padding block. The leaf digest stays in the engine.
+
+Walk steps
+~~~~~~~~~~
+
+Every later step of a job is a request from the controller to the
+dispatcher, which turns it into one transfer. A step is issued only when the
+in-flight rules below let it, and when egress room for every message that its
+result can produce has been reserved. The result is then handled as soon as
+it arrives and never waits.
+
+========================== ===================================================
+step                       transfers and result
+========================== ===================================================
+verify compare, level D    pass of the own digest; the leaf digest is looked
+                           up at level D
+verify compare, level L    node of own and staged sibling D - L - 1 (echoed
+                           when the pair at L + 1 was installed); the node at
+                           level L is looked up
+update old leaf            swap (own holds the old leaf digest), then pass of
+                           the own digest
+update old path, level L   node of own and staged sibling; compared at L
+update new leaf            swap, then pass of the own digest; written at D
+update new path, level L   node of own and the staged sibling (L >= 8) or the
+                           pinned sibling read at issue (L < 8); written at L
+pin fill                   node of staged entry 0 and held, echoed, and a pass
+                           of held; left, right and their digest return
+========================== ===================================================
+
+The operand order of a node follows the position of the path node: when the
+path node at level L + 1 is a left child, own is the left operand.
+
+A verify installs a pending line for each level that missed: the line's tag
+and the computed node are written when the miss is found, and the sibling
+half when the echo returns. The in-flight entry records, for each level, that
+a line was installed and in which way, so that the verdict can validate or
+drop exactly those lines.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+The table has one entry a slot (32, of which 4 x ENGINES are used). An entry
+is made when the dispatcher admits a job and freed when the job releases its
+slot. It holds the job's kind, an anchor index, its write range, a reader
+flag and its walk state. Age is kept in a 32 x 32 matrix, so that "earlier"
+is one bit per pair of entries.
+
+- The anchor is a leaf index: the job's leaf for a verify or update, and the
+  first leaf under pair p for a pin fill, ``(p << (D - Lp + 1)) - 2^D``,
+  where Lp is the level of p's children. Two jobs touch the same pair at
+  level L when their anchors agree above bit ``D - L``.
+- The write range is the levels that the job has still to write: 0 to D for
+  an update until its first write, then shrinking from the top after each
+  write; Lp for a pin fill until it finishes; empty for a verify.
+- The reader flag is set for a verify until it has finished, and for an
+  update until its old-path check has finished. It covers levels 8 to D.
+
+A step of job J at level L, on pair P, is held while an earlier entry K
+touches P at level L and:
+
+1. K has still to write level L (any step of J), or
+2. the step writes P, L is 8 or more, and K's reader flag is set.
+
+A configuration or flush waits until no entry admitted before it remains.
+While it waits or runs, the steps of later entries are held. Because an
+earlier job's write range and reader flag only shrink, a step that is clear at
+issue stays clear until its result has been handled, so the rules are checked
+once, at issue, against all 32 entries in one cycle.
+
+These rules give every pair the order of admission: reads after earlier
+writes, writes after earlier writes and after earlier readers. The Murphi
+models (Protocol models) check this with collisions at the smallest size.
+
+Node cache
+~~~~~~~~~~
+
+Pinned pair p (1 to 255) sits at address p of ``pin_left`` (left child) and
+``pin_right`` (right child); the root sits at address 0 of ``pin_left``.
+A cache line is one sibling pair of levels 9 to D: pair p maps to set
+``p mod 128``, way w, and lives at address ``w * 128 + set`` of ``way_left``
+and ``way_right``. The tag is ``p >> 7``, which with the set gives p and its
+level. The tag array holds, for each set, both ways' tag, valid, pending and
+owner slot and the set's LRU bit, and for each pinned pair its valid bit and
+a dirty bit for each node. It is cleared by a 256-cycle initialization walk
+after ``rst_n`` and after a configuration, with ``s_axis_tready`` low.
+
+An install takes an invalid way if there is one, else the LRU way if it is
+valid and not pending, else the other way if it is valid and not pending,
+else nothing. A pair that is present, valid or pending, is not installed
+again.
+
+Egress
+~~~~~~
+
+The controller writes formatted 64-bit words into the FIFO, 64 words of one
+fakeregfile_64x64 with ``wclk`` on ``clk`` and ``rclk`` on ``cclk``. The
+first word of a message carries its kind, so the read side derives
+``m_axis_tuser`` and ``m_axis_tlast`` from it and the FIFO holds data only.
+
+- The write side commits its pointer when a message's last word is written.
+  The read side commits its pointer when the last word of a message is taken.
+  A reset of one side returns that side's working pointer to its committed
+  one. The committed pointers are cleared only when both resets are active.
+- Each side publishes its committed pointer in Gray code through a two-flop
+  synchronizer. The published value steps one code at a time towards the
+  committed pointer, one step a cycle, so the other clock can only ever
+  sample a neighbouring value. The stepping runs on through a reset of its
+  own domain.
+- Egress room is 64 words less the words written and not yet freed, less the
+  words reserved. The controller reserves before a step and returns what the
+  result did not use.
+
+Clocks, resets and modes
+------------------------
+
+===== ====== ========== ============================================
+clock port   period     domain
+===== ====== ========== ============================================
+core  clk    1.111 ns   everything except the egress read side
+cache cclk   1.000 ns   egress FIFO read side and ``m_axis_``
+shift both   10 ns      mode shift
+===== ====== ========== ============================================
+
+- Each raw reset is sampled by a two-flop synchronizer in its own clock, so
+  its assertion and its release both happen on clock edges and are timed to
+  every flop. Flops use synchronous reset, because ASAP7 has no scan flop
+  with asynchronous reset. The lane's ``rst_n`` is the top's synchronized
+  core reset, registered once more at the top.
+- Each side of the FIFO also synchronizes the other side's reset, to know
+  when both are active.
+- Modes are ``func`` (``scan_en`` low by case analysis) and ``shift`` (both
+  clocks at 10 ns, ``scan_en`` timed). Flops are swapped to scan flops after
+  the floorplan and stitched by location after the first global placement.
+  Each level has eight chains; the top's chains run through its own flops and
+  then through ``u_lane0`` to ``u_lane3``.
+- Clock gates are ICGx1 cells behind the ``tiller_clock_gate`` wrapper, with
+  SE on ``scan_en``. Each engine's state is gated by its own gate.
+- The crossings are the Gray pointers, the reset sensing between the FIFO
+  sides, and the raw resets. Each is bounded by a set_max_delay of 1.0 ns.
+
+Ports and budgets
+-----------------
+
+Lane ports are registered on both sides. ``job_`` inputs arrive by 0.60 ns
+after the clock at the lane pin, and ``res_`` outputs leave their register
+and reach the pin within 0.25 ns. ``s_axis_`` inputs and ``s_axis_tready``
+have 500 ps against ``clk``, and ``m_axis_`` has 550 ps against ``cclk``.
+Scan ports have 3 ns in mode shift.
+
+Floorplan
+---------
+
+- Lane: about 134 x 67 um until the outline is frozen, long side east-west.
+  The staging macros sit near the west end with their pins facing east, the
+  north one at the west edge and the south one at least 12 um further east,
+  so that every north-south cut keeps about 30 um open for the job bus. Job
+  pins are on that open span. The engines sit in a 2 x 2 array, each kept
+  compact by a region. The result register is at the east edge, with the
+  ``res_`` pins east and ``clk`` west. Signals use M1 to M5, and the supply
+  reaches up to M5.
+- Top: the four lanes in one column, with channels of at most 12 um. Ingress
+  and dispatcher sit in a narrow region west of the column. East of it, the
+  four node-cache macros stand in one column with their pins facing west,
+  then the ordering controller, the tag array and the FIFO at the east edge.
+  ``clk`` and ``s_axis_`` are on the west edge, ``cclk`` and ``m_axis_`` on
+  the east edge. The sibling bus runs east-west on M6 over the lanes, with
+  repeaters only in the west and east regions. Channels carry wires only.
+  The supply is on M8 and M9, strapped to each lane's M5 pins.
+
+Budgets
+-------
+
+- Round loop at SS: 0.64 to 0.79 ns in LVT, including setup, against
+  1.111 ns less 35 ps of uncertainty and a 5% derate.
+- Lane result to the ordering controller about 0.55 ns; sibling bus about
+  0.65 ns; ``m_axis_`` from the FIFO macro about 0.33 ns against about
+  0.41 ns.
+- Static IR drop: 1.5% in each lane and 1.5% at the top.
+- SLVT at most 28% of the cells of each level.
+- Node latency 134 cycles from a lane's west pins to its east pins: one
+  input register, two cycles to load the message, 130 compression cycles and
+  the output register.
+
+Keyed revision
+--------------
+
+The keyed drop starts node digests from the current or next key epoch's
+chaining value and fills the padding block with the node's level and index.
+The job bus already carries ``job_epoch``, ``job_level`` and ``job_index``.
+Each node will carry an epoch bit, held in the tag array and in node fetches
+and write-backs, and a node job's key is chosen by it; a key is replaced only
+when no node uses it. This revision does not build it.
+
+Internal interfaces
+-------------------
+
+All of these are on ``clk`` and synchronous. A valid/ready pair transfers
+in a cycle in which both are high.
+
+Dispatcher to ordering controller:
+
+==================== ====== ==================================================
+signal               width  function
+==================== ====== ==================================================
+admit_valid/ready    1      a job is admitted (its header, once its slot is
+                            free); the admission order is the job order
+admit_slot           5
+admit_kind           2      KIND_VERIFY, KIND_UPDATE, KIND_PIN_FILL
+admit_index          12     leaf index, or pair index for a pin fill
+command_valid/ready  1      a flush or a root configuration, in ingress order
+                            with the admissions
+command_kind         2      1 flush, 2 root configuration
+command_depth        4      new D, for a root configuration
+inputs_done_valid    1      pulse: the job in slot ``inputs_done_slot`` has
+                            all its inputs in the engine and the engine is
+                            idle (verify: leaf done; update: leaf done and
+                            old digest held; pin fill: left staged in entry
+                            0, right held)
+inputs_done_slot     5
+sibling_ready        128    bit ``4 * slot + k``: sibling entry k of the slot
+                            has been written for its current job and may be
+                            read
+==================== ====== ==================================================
+
+The root digest of a configuration reaches the controller as a pass result
+with tag ``TAG_ROOT`` (7) on any lane, after the command.
+
+Ordering controller to dispatcher:
+
+==================== ====== ==================================================
+request_valid/ready  1      one lane transfer for a slot; the dispatcher
+                            presents requests to the lanes in the order it
+                            takes them
+request_slot         5
+request_kind         3      JOB_SWAP, JOB_NODE or JOB_PASS
+request_left/right   2 + 2  operand sources (pass: left only)
+request_entry        2      staged entry
+request_echo         1
+request_tag          3      returned in res_tag[2:0]
+request_epoch        1      keyed revision, zero here
+request_level        4      keyed revision: level of the node computed
+request_index        12     keyed revision: index within its level
+request_data         256    job_data (pinned sibling), the sibling bus
+release_valid        1      pulse: the slot's job has finished and its
+                            release message has been written
+release_slot         5
+init_busy            1      the initialization walk runs: hold
+                            ``s_axis_tready`` low
+depth                4      the D that the controller uses
+==================== ====== ==================================================
+
+The dispatcher takes a request only when it can present it to the lane in
+the next cycle with its result slots reserved, so that a taken request
+never waits inside the dispatcher.
+
+Lanes to ordering controller: the four ``res_`` ports, each registered once
+at the top's east side. At most one is valid in a cycle, and two results are
+at least ``RESULT_SPACING`` cycles apart. The slot of a result is
+``lane * ENGINES + res_engine``.
+
+Ordering controller to egress:
+
+==================== ====== ==================================================
+write_valid          1      write one word into the FIFO (room was reserved)
+write_data           64
+write_last           1      last word of a message: commits the write pointer
+room                 7      words free as the write side sees them: 64 less
+                            the words written and not yet read out
+==================== ====== ==================================================
+
+Result tags (``request_tag`` and ``res_tag[2:0]``): 0 leaf compare, 1 node
+compare, 2 sibling echo, 3 old path, 4 new path, 5 pin check, 6 pin right,
+7 root. ``res_tag[3]`` tells a passed-through word from a computed digest.
