@@ -140,15 +140,15 @@ Egress messages
 Every message starts with a word whose bits 63:62 give its kind, equal to
 ``m_axis_tuser`` on all of its words. ``m_axis_tlast`` marks its last word.
 
-===== ============== ===== ==================================================
-tuser message        words fields
-===== ============== ===== ==================================================
-0     verdict        1     61:57 slot, 56:55 job kind, 54 pass, 11:0 index
-1     node write-back 5    word 0: 51:48 level, 12:0 node index;
-                           words 1 to 4: digest bits 255:192 to 63:0
-2     slot release   1     61:57 slot
-3     flush done     1     none
-===== ============== ===== ==================================================
+===== =============== ===== =================================================
+tuser message         words fields
+===== =============== ===== =================================================
+0     verdict         1     61:57 slot, 56:55 job kind, 54 pass, 11:0 index
+1     node write-back 5     word 0: 51:48 level, 12:0 node index;
+                            words 1 to 4: digest bits 255:192 to 63:0
+2     slot release    1     61:57 slot
+3     flush done      1     none
+===== =============== ===== =================================================
 
 The job kind in a verdict is 0 for a verify, 1 for an update and 2 for a pin
 fill. The index is the job's leaf index or pair index. The pass bit is 1 for
@@ -368,25 +368,25 @@ two may be 3.
 Transfers. Cycle t is the cycle in which ``job_valid`` is high at the lane's
 pins.
 
-=== ========== ==============================================================
-kind name       action
-=== ========== ==============================================================
-0   stage data writes ``job_data`` into data entry ``job_entry`` (0 or 1)
-               of the engine, bytes 0 to 31 (beat 0) or 32 to 63 (beat 1)
-1   stage sib  writes ``job_data`` into sibling entry ``job_entry``
-2   hold       held register takes ``job_data``
-3   swap       own digest and held register exchange
-4   load       block buffer quarter ``job_entry`` takes quarter
-               ``job_entry`` of data entry ``job_beat``
-5   block      compresses the block buffer (or, with ``job_pad``, the leaf
-               padding block) into the own digest; with ``job_first`` it
-               starts from the initial hash value
-6   node       own digest becomes SHA-256 of the message made of the left
-               and right operands; the result leaves at t + 134; with
-               ``job_echo`` the staged operand also leaves at t + 4, marked
-               as passed through
-7   pass       the left operand leaves at t + 4, marked as passed through
-=== ========== ==============================================================
+==== =========== =============================================================
+kind name        action
+==== =========== =============================================================
+0    stage data  writes ``job_data`` into data entry ``job_entry`` (0 or 1)
+                 of the engine, bytes 0 to 31 (beat 0) or 32 to 63 (beat 1)
+1    stage sib   writes ``job_data`` into sibling entry ``job_entry``
+2    hold        held register takes ``job_data``
+3    swap        own digest and held register exchange
+4    load        block buffer quarter ``job_entry`` takes quarter
+                 ``job_entry`` of data entry ``job_beat``
+5    block       compresses the block buffer (or, with ``job_pad``, the leaf
+                 padding block) into the own digest; with ``job_first`` it
+                 starts from the initial hash value
+6    node        own digest becomes SHA-256 of the message made of the left
+                 and right operands; the result leaves at t + 134; with
+                 ``job_echo`` the staged operand also leaves at t + 4, marked
+                 as passed through
+7    pass        the left operand leaves at t + 4, marked as passed through
+==== =========== =============================================================
 
 A quarter is 16 bytes: quarter q of a chunk holds bytes 16q to 16q + 15,
 and buffer quarter q becomes message words 4q to 4q + 3.

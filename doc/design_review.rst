@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case that
+was worked by hand. The plan was changed for every one of them. The last
+column names the test or run of this repository that covers the case. Test
+names are runs of the top testbench (``+test=NAME``) unless another bench or
+check is named.
+
+First review
+------------
+
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| id   | severity | failing case                  | fix                         | covered by                  |
++======+==========+===============================+=============================+=============================+
+| DR-1 | serious  | D = 12, leaf 0, with only the | The old-path check of an    | ``forged``: an update with  |
+|      |          | level-12 and level-11 pairs   | update runs to level 8 and  | a forged sibling at each    |
+|      |          | cached. The old-path check    | compares at every cached    | uncached level gives FAIL   |
+|      |          | stopped at level 12 and the   | level. The new walk uses    | and leaves root and cache   |
+|      |          | new walk hashed unchecked     | exactly the siblings that   | unchanged; an update after  |
+|      |          | siblings into the root.       | the check covered.          | partial evictions.          |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-2 | serious  | No path carried pin-fill      | Pass jobs through a lane,   | ``pinfill``: all 255 pairs  |
+|      |          | pairs, node-fetch siblings,   | marked in ``res_tag``.      | filled, then verifies that  |
+|      |          | the old leaf digest or the    | Missed pairs become pending | hit at every pinned level;  |
+|      |          | root from the west edge to    | lines, valid on PASS.       | miss install then hit.      |
+|      |          | the node cache.               |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-3 | serious  | Verify of leaf 2, then update | Every job in flight has a   | Murphi models (Protocol     |
+|      |          | of leaf 3 100 cycles later.   | table entry. A write waits  | models); ``race``: verify   |
+|      |          | The verify compared at level  | while an earlier reader of  | then update in one subtree  |
+|      |          | 8 before the update wrote it  | that pair has not finished. | at offsets of 0 to 600      |
+|      |          | and installed a stale pair.   |                             | cycles.                     |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-4 | serious  | An update's walk keeps its    | Slot-release message. The   | ``mixed``: one update in    |
+|      |          | engine about 1,250 cycles     | fabric sends at most two    | four jobs, with its         |
+|      |          | past its verdict. The next    | chunks and no node fetch of | occupancy figures.          |
+|      |          | job's chunks held             | a slot's next job before    |                             |
+|      |          | ``s_axis_tready`` low.        | that release.               |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-5 | moderate | 16 x 4096 bytes per 4225      | Throughput stated as 16     | ``workload``: engine        |
+|      |          | cycles is 13.96 GB/s, not     | compressions per 65 cycles  | occupancy and block bytes   |
+|      |          | 14.2 GB/s.                    | of engine work.             | per cycle (goals).          |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-6 | serious  | ``m_axis_tready`` held low    | Egress room reserved before | ``backpressure``:           |
+|      |          | while 16 update walks deliver | each step, returned when    | ``m_axis_tready`` low for   |
+|      |          | results at fixed latency: 80  | the FIFO is read.           | 10,000 cycles under updates;|
+|      |          | beats had no room.            |                             | every message once, in      |
+|      |          |                               |                             | order.                      |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-7 | serious  | ``crst_n`` alone in mid-      | Write side publishes at a   | ``reset_core``,             |
+|      |          | update dropped committed      | message's last word; read   | ``reset_cache``,            |
+|      |          | write-backs; ``rst_n`` alone  | side commits at tlast and   | ``reset_both``: each reset  |
+|      |          | dropped ``m_axis_tvalid``     | restarts the message in     | alone in mid-traffic, in    |
+|      |          | without a handshake.          | progress.                   | each word of a transfer,    |
+|      |          |                               |                             | and both together.          |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-8 | serious  | After power-up or a new root, | Valid, pending and dirty    | ``reset_both`` from a       |
+|      |          | random or old tags matched.   | state cleared by a          | random start state;         |
+|      |          |                               | 256-cycle initialization    | ``flush_root``: new root in |
+|      |          |                               | walk with                   | mid-traffic, then a replay  |
+|      |          |                               | ``s_axis_tready`` low.      | of an old block gives FAIL. |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-9 | serious  | Pair 2's check read node 2    | Pin fills are writers in    | ``pinfill``: pin fills back |
+|      |          | before pair 1's pin fill      | the in-flight table.        | to back at full rate; an    |
+|      |          | wrote it.                     |                             | update right after its      |
+|      |          |                               |                             | level-8 pin fill at D = 9.  |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-10| serious  | Both staging macros at the    | Staggered macros, the south | Lane placement run record   |
+|      |          | lane's west end left 6 um for | one at least 12 um east of  | (congestion and overflow);  |
+|      |          | about 292 job-bus nets.       | the north one.              | floorplan check in CI.      |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-11| serious  | The top could not reach 44%   | 44% and 48% bind the lane   | Floorplan check in CI:      |
+|      |          | utilization with channels of  | outline; the top is the     | lane utilization, channel   |
+|      |          | at most 12 um.                | tightest packing.           | widths, pin sides.          |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-12| moderate | The lane's cell area was      | Lane starts at about        | First synthesis cell and    |
+|      |          | about 20% low.                | 134 x 67 um.                | area report (runs/).        |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-13| moderate | Channel repeaters broke the   | Sibling bus on M6 over the  | Top placement run and       |
+|      |          | tap rule, and a 12 um channel | lanes, repeaters only west  | ``signoff run --early`` tap |
+|      |          | holds 187 M6 tracks.          | and east.                   | check.                      |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+
+Second review
+-------------
+
+A second reading of the plan gave six more cases. Each was checked against
+the design as built.
+
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| id   | severity | failing case                  | fix                         | covered by                  |
++======+==========+===============================+=============================+=============================+
+| SR-1 | serious  | Room reserved per job at      | Room is reserved per step,  | ``race``: three updates in  |
+|      |          | dispatch: three updates in    | just before the step that   | slots 0, 1 and 2 at D = 12. |
+|      |          | slots 0 to 2 at D = 12 need   | writes the message.         |                             |
+|      |          | 66 words and deadlock.        |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| SR-2 | serious  | A pointer committed at a      | The published Gray pointer  | Egress assertion: one bit   |
+|      |          | five-word message jumps three | steps one code a cycle.     | changes a cycle; reset      |
+|      |          | Gray bits at once.            |                             | sweeps in ``reset_core``.   |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| SR-3 | serious  | A passing verify validated a  | Pending lines have an owner | ``race``: verifies of leaves|
+|      |          | line that another job had     | and only it validates or    | 32, 288 and 544 (forged),   |
+|      |          | replaced with a forged pair.  | drops them; a pending line  | then 544 again gives FAIL.  |
+|      |          |                               | is never replaced.          |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| SR-4 | serious  | Flush and a new root did not  | Both wait for every earlier | ``flush_root``.             |
+|      |          | wait for an update that goes  | job; later steps wait for   |                             |
+|      |          | on after its verdict.         | them; flush-done message.   |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| SR-5 | serious  | After a key epoch swap no     | Epoch bit per node, carried | Keyed revision, not built.  |
+|      |          | node records its key.         | in fetches, write-backs and | The rule is in the          |
+|      |          |                               | the tag array.              | specification.              |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| SR-6 | serious  | An asynchronous reset reached | Reset assertion is          | Crossing check of           |
+|      |          | flops untimed, so some saw it | synchronized as well as its | ``signoff``; reset sweeps.  |
+|      |          | before a clock edge.          | release.                    |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+

@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+Tiller-ITE is delivered as one hard block, ``tiller_top``, with its four
+lane partitions inside. The DPU carries two of them, one per storage
+pipeline. The memory fabric abuts the block on its west edge and the block
+cache sits across the die, east of it. This note lists what the chip must
+provide and what it can rely on. Ports, packets and message formats are in
+the interface note (Tiller-ITE interface).
+
+Clocks and resets
+-----------------
+
+- ``clk`` is the core clock, 900 MHz. ``cclk`` is the block cache's clock,
+  1.0 GHz, with no phase relation to ``clk``. Both must run while their
+  resets are applied, because each reset is sampled by a synchronizer in its
+  own clock.
+- ``rst_n`` and ``crst_n`` may be asserted and released at any time. Hold
+  each low for at least 16 cycles of its clock. To empty the egress FIFO,
+  hold both low together for at least 16 cycles of each clock, as at
+  power-up.
+- After ``rst_n`` the block is ready when ``s_axis_tready`` rises, 256
+  cycles after the reset ends. It must then get a configuration packet (root
+  and depth) and pin fills of pairs 1 to 255, parents before children,
+  before verifies can pass.
+
+Boundary timing
+---------------
+
+=================== ======== ===================================================
+interface           clock    budget at the block's pins
+=================== ======== ===================================================
+``s_axis_`` inputs  clk      arrive by 500 ps after the clock edge
+``s_axis_tready``   clk      500 ps of the cycle left outside the block
+``m_axis_`` outputs cclk     550 ps of the cycle left outside the block
+``m_axis_tready``   cclk     arrives by 550 ps after the clock edge
+scan ports          shift    3 ns each way at 10 ns
+=================== ======== ===================================================
+
+The budgets count from the mean clock arrival at the block's registers.
+
+Fabric behaviour
+----------------
+
+The fabric rules in the interface note are the contract. In short: a slot's
+next job may start before its release, with at most two chunks; node fetches
+follow their job's header; an update's old leaf digest is its last beat; and
+a job in the level-8 subtree of an earlier update waits for that update's
+verdict. For full throughput the fabric should interleave slots across the
+four lanes (slot s is on lane ``s / 4``), since one lane takes a block beat at
+most every other cycle.
+
+Test
+----
+
+The block has full scan with eight chains, ``scan_in[7:0]`` on the west edge
+and ``scan_out[7:0]`` on the east edge, shifted at 10 MHz with ``scan_en``
+high. In functional operation ``scan_en`` must be low. The chains run
+through the top's own flops first and then through ``u_lane0`` to
+``u_lane3``.
+
+Power
+-----
+
+The block's supply straps are on M8 and M9 and must be fed from the chip's
+grid above them. The block's own static IR drop is budgeted at 1.5% at the
+top and 1.5% in each lane, 3% in all.
