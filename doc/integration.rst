@@ -47,7 +47,7 @@ next job may start before its release, with at most two chunks; node fetches
 follow their job's header; an update's old leaf digest is its last beat; and
 a job in the level-8 subtree of an earlier update waits for that update's
 verdict. For full throughput the fabric should interleave slots across the
-four lanes (slot s is on lane ``s / 4``), since one lane takes a block beat at
+four lanes (slot s is on lane ``s / 3``), since one lane takes a block beat at
 most every other cycle.
 
 Test

@@ -71,7 +71,7 @@ Slots and engines
 -----------------
 
 The block has ``4 x ENGINES`` slots, one for each round engine. ENGINES is
-the number of engines in a lane and is 4 in this revision, so slots 0 to 15
+the number of engines in a lane and is 3 in this revision, so slots 0 to 11
 are used. Slot s runs on engine ``s mod ENGINES`` of lane ``s / ENGINES``.
 Each slot holds at most one job at a time. A job is a verify, an update or a
 pin fill. A packet whose ``s_axis_tid`` names a slot of 4 x ENGINES or more

@@ -2,7 +2,7 @@
 package tiller_pkg;
 
   // SIZES
-  localparam int ENGINES = 4;                 // engines in a lane
+  localparam int ENGINES = 3;                 // engines in a lane, set by the first synthesis
   localparam int LANES = 4;
   localparam int SLOTS = LANES * ENGINES;
   localparam int TABLE_ENTRIES = 32;          // in-flight table, one entry a slot
