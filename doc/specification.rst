@@ -217,8 +217,9 @@ Floorplan
   The staging macros sit near the west end with their pins facing east, the
   north one at the west edge and the south one at least 12 um further east,
   so that every north-south cut keeps about 30 um open for the job bus. Job
-  pins are on that open span. The engines sit in a 2 x 2 array, each kept
-  compact by a region. The result register is at the east edge, with the
+  pins are on that open span. The three engines sit in a row of regions
+  east of the staging, each kept compact by its region, because the
+  rotations scatter each state word across its engine. The result register is at the east edge, with the
   ``res_`` pins east and ``clk`` west. Signals use M1 to M5, and the supply
   reaches up to M5.
 - Top: the four lanes in one column, with channels of at most 12 um. Ingress
