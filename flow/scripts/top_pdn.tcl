@@ -1,0 +1,35 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 up to the supply on M8 and M9. Signals
+# keep M1 to M7.
+define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# The M8 to M9 vias need a wider cut pitch than pdngen's default.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# LANES
+# Each lane offers its supply on M5 pins. The top's M8 straps reach them
+# through via stacks.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells tiller_lane -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid lanes -layers {M5 M8}
+
+# MEMORIES
+# Their supply pins run on M4. M5 straps over them join those pins to the
+# M8 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8}

@@ -1,0 +1,15 @@
+run,design,stage_reached,clock,setup_wns_ps,setup_tns_ps,hold_wns_ps,gp_overflow,drc_count,cell_area_um2,utilization_pct,die_um
+standin_scan_enable,stand-in lane,3_6 placement repair,clk,33.2,0.0,not reported,not recorded,not routed,not recorded,not recorded,134.0 x 67.2
+lane_synth_adders,tiller_lane,synthesis,clk,-17 (estimate),not reported,not timed,none,none,6590.2,none,none
+lane_place_1,tiller_lane,3_6 placement repair,clk,44.2,0.0,18.9,0.0988,not routed,not recorded,not recorded,175.4 x 88.8
+lane_outline_134x67,tiller_lane,2_2 macro placement (stopped),clk,not reached,not reached,not reached,not reached,not routed,6599.7 (synthesized),77 (synthesized),134.0 x 67.2
+lane_place_2,tiller_lane,3_6 placement repair,clk,9.0,0.0,19.2,0.0974,not routed,7732 (cells taps macros),51.5,175.4 x 88.8
+lane_place_3 first try,tiller_lane (3 engines),2_2 macro placement (stopped),clk,not reached,not reached,not reached,not reached,not routed,5121.8 (synthesized),43.9 (synthesized),154.8 x 78.6
+lane_place_3,tiller_lane (3 engines),3_6 placement repair,clk,53.0,0.0,19.3,0.0962,not routed,5912 (cells taps macros),50.7,154.8 x 78.6
+top_place_1,tiller_top,3_6 placement repair,clk,-645.7,-874610.6,28.7,not recorded,not routed,not recorded,not recorded,265.1 x 360.5
+top_place_1,tiller_top,3_6 placement repair,cclk,-107.6,-501.7,24.0,not recorded,not routed,not recorded,not recorded,265.1 x 360.5
+top_place_2,tiller_top,3_6 placement repair,clk,-37.6,-291.2,24.1,not recorded,not routed,not recorded,not recorded,274.8 x 360.5
+top_place_2,tiller_top,3_6 placement repair,cclk,-98.6,-393.8,23.5,not recorded,not routed,not recorded,not recorded,274.8 x 360.5
+lane_place_4,tiller_lane (ready RTL),3_6 placement repair,clk,60.1,0.0,18.8,0.0966,not routed,6030 (cells taps macros),50.6,156.5 x 79.4
+top_place_3,tiller_top (ready RTL),3_6 placement repair,clk,160.5,0.0,25.0,0.0963,not routed,not recorded,71.0,274.8 x 360.5
+top_place_3,tiller_top (ready RTL),3_6 placement repair,cclk,206.3,0.0,39.9,0.0963,not routed,not recorded,71.0,274.8 x 360.5

@@ -1,0 +1,54 @@
+include = "signoff/tiller_top.limits.toml"
+design = "designs/tiller_top.json"
+patience = 3
+
+[files]
+synth = "build/top/synth/tiller_top.v"
+def = "build/top/final/tiller_top.def"
+gds = "build/top/final/tiller_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tiller_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tiller_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after the first global placement and run through the lanes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "crst_n"]
+reason = "raw resets, sampled by a two-flop synchronizer in their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_write.u_publish.gray*", "u_egress.u_read.u_publish.gray*"]
+reason = "FIFO pointers, published one Gray code a cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.*", "u_cache_reset_sync.*"]
+reason = "each FIFO side senses the other side's synchronized reset to empty the FIFO when both are active"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_fifo.*"]
+reason = "FIFO words, read only below the synchronized write pointer"
