@@ -3,8 +3,7 @@ design = "designs/tiller_lane.json"
 
 [files]
 synth = "build/lane/synth/tiller_lane.v"
-def = "build/lane/final/tiller_lane.def"
-gds = "build/lane/final/tiller_lane.gds"
+def = "build/lane/tiller_lane.placed.def"
 
 [[mode]]
 name = "func"
@@ -28,3 +27,33 @@ reason = "scan chains are stitched by the flow after the first global placement"
 what = "unread_input"
 names = ["job_epoch", "job_level", "job_index"]
 reason = "the keyed revision reads these; the base revision carries them so that no pin changes"
+
+[[timing.port]]
+name = "job_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.861]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.861]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

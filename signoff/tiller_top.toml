@@ -4,8 +4,7 @@ patience = 3
 
 [files]
 synth = "build/top/synth/tiller_top.v"
-def = "build/top/final/tiller_top.def"
-gds = "build/top/final/tiller_top.gds"
+def = "build/top/tiller_top.placed.def"
 
 [[mode]]
 name = "func"
@@ -26,6 +25,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tiller_lane"
+lef = "build/lane/views/tiller_lane.lef"
+lib = { slow = "build/lane/views/tiller_lane_SS.lib", typical = "build/lane/views/tiller_lane_TT.lib", fast = "build/lane/views/tiller_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -52,3 +56,11 @@ reason = "each FIFO side senses the other side's synchronized reset to empty the
 scheme = "qualified"
 from = ["u_egress.u_fifo.*"]
 reason = "FIFO words, read only below the synchronized write pointer"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
