@@ -199,8 +199,9 @@ Pin fill
 
 A pin fill of pair p (children 2p and 2p + 1) computes the digest of the two
 given children and compares it with node p, which must be valid: the root
-for p = 1, otherwise the node held in pinned pair ``p >> 1``. The pair is
-invalid from the start of the check. On a match it is written and made
+for p = 1, otherwise the node held in pinned pair ``p >> 1``. The check
+starts once every earlier job that reads or writes pair p or node p is done
+with it, and the pair is invalid from then on. On a match it is written and made
 valid, and the verdict is PASS. Otherwise it stays invalid and the verdict
 is FAIL. A pin fill never sets a dirty bit.
 

@@ -114,7 +114,10 @@ is one bit per pair of entries.
   level L when their anchors agree above bit ``D - L``.
 - The write range is the levels that the job has still to write: 0 to D for
   an update until its first write, then shrinking from the top after each
-  write; Lp for a pin fill until it finishes; empty for a verify.
+  write; Lp - 1 to Lp for a pin fill until it finishes; empty for a verify.
+  An update keeps a written level of 8 or less in its range until its next
+  step has issued, because that step reads the pinned sibling there. A pin
+  fill keeps Lp - 1 because its check reads node p there.
 - The reader flag is set for a verify until it has finished, and for an
   update until its old-path check has finished. It covers levels 8 to D.
 
@@ -123,6 +126,10 @@ touches P at level L and:
 
 1. K has still to write level L (any step of J), or
 2. the step writes P, L is 8 or more, and K's reader flag is set.
+
+A pin fill's step is at level Lp - 1 on the pair that holds node p (the root
+for p = 1) and at level Lp on pair p, and is held if either is held. Its pair
+is made invalid when the step issues, not at admission.
 
 A configuration or flush waits until no entry admitted before it remains.
 While it waits or runs, the steps of later entries are held. Because an
@@ -133,6 +140,8 @@ once, at issue, against all 32 entries in one cycle.
 These rules give every pair the order of admission: reads after earlier
 writes, writes after earlier writes and after earlier readers. The Murphi
 models (Protocol models) check this with collisions at the smallest size.
+Their first runs, on the rules as first written, found the pin-fill and
+pinned-sibling cases that the two paragraphs above now cover.
 
 Node cache
 ~~~~~~~~~~
@@ -287,7 +296,9 @@ sibling_ready        128    bit ``4 * slot + k``: sibling entry k of the slot
 ==================== ====== ==================================================
 
 The root digest of a configuration reaches the controller as a pass result
-with tag ``TAG_ROOT`` (7) on any lane, after the command.
+with tag ``TAG_ROOT`` (7) on any lane, after the command. The controller
+holds it until the configuration runs and then writes it to the root, so an
+earlier update's root write cannot replace it.
 
 Ordering controller to dispatcher:
 
