@@ -13,6 +13,12 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 
+# The protocol models need the Murphi compiler from Debian's rumur package.
+.PHONY: model-tools
+model model-findings: model-tools
+model-tools:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
 # FUNCTION CHECKS
 # The testbenches and mutants of each level, judged by the sign-off command.
 function: $(addprefix function-,$(LEVELS))
