@@ -218,9 +218,10 @@ valid. Pinned pairs must then be filled again, level by level from pair 1.
 Commands
 ~~~~~~~~
 
-Flush waits like a configuration. It then sends a node write-back for every
-dirty pinned node and the root (level and node index as above), clears their
-dirty bits, and sends a flush-done message after the last write-back. Key
+Flush waits like a configuration. It then sends a node write-back for the
+root, dirty or not, and for every dirty pinned node (level and node index as
+above), clears their dirty bits, and sends a flush-done message after the
+last write-back. Key
 epoch swap is reserved for the keyed revision and is taken and discarded.
 
 Slot release

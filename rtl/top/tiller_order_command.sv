@@ -260,8 +260,9 @@ module tiller_order_command
           end
         end
         SCAN_WAIT: state <= SCAN_GOT;
+        // The root is written back by every flush, dirty or not.
         SCAN_GOT: begin
-          dirty <= {tag_read_state[5:4], tag_read_state[2:1]};
+          dirty <= {tag_read_state[5:4], tag_read_state[2], tag_read_state[1] | (scan == 7'd0)};
           scan_word <= tag_read_state;
           state <= NODE;
         end
