@@ -68,7 +68,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_cache",
+      "+test=reset_both",
+      "+test=forged",
+      "+test=pinfill",
+      "+test=race",
+      "+test=flush_root",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
