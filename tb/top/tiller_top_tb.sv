@@ -1119,6 +1119,7 @@ module tiller_top_tb;
       repeat (16) @(posedge clk);
       repeat (16) @(posedge cclk);
     join
+    $asserton;
     #(clk_period * 0.3);
     rst_n = 1'b1;
     crst_n = 1'b1;
@@ -2037,7 +2038,10 @@ module tiller_top_tb;
   endtask
 
   // MAIN
+  // From a random start the design's own assertions would judge state that
+  // the reset has not reached yet, so they wait for the first reset.
   initial begin
+    $assertoff;
     rst_n = 1'b0;
     crst_n = 1'b0;
     s_axis_tvalid = 1'b0;
