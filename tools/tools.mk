@@ -39,10 +39,11 @@ define run_layout
 	  $(6)
 endef
 
-# One session of the layout tool on a script: $(1) script, $(2) log. The
-# second form only returns the tool's status.
+# One session of the layout tool on a script: $(1) script, $(2) log, and
+# $(3) the thread count where it is not TOOL_THREADS. The second form only
+# returns the tool's status.
 define layout_script
-	$(LAYOUT_EXE) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(LAYOUT_EXE) -exit -threads $(or $(3),$(TOOL_THREADS)) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 layout_status = $(LAYOUT_EXE) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
