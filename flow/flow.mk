@@ -51,17 +51,133 @@ $(LANE_BUILD)/check_placed.rpt: $(LANE_PLACED_DEF) flow/checks/check_placed.tcl
 	  CHECK_LIBS="$(SLOW_LIBS) $(LANE_MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/checks/check_placed.tcl,$(LANE_BUILD)/check_placed.log)
 
+# CLOCK TREE TO GDS
+# Each stage is a session of its own on the database of the stage before:
+# clock tree and repair, global route and repair, detailed route, fill, and
+# the routed ECO. A stage keeps its database among the layout results and a
+# DEF under the level's stages folder. Its input record holds the checksums
+# of its inputs and its settings, and is rewritten only when these change,
+# so a stage runs again when the content of an input changes, not its date.
+include flow/lane/stages.mk flow/top/stages.mk
+
+# The fast corner's Liberty of the three thresholds. RVT's SIMPLE library
+# ships twice with the same content, so only the first file is read.
+FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) record, $(2) input files, $(3) settings
+define input_record
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+LAYOUT_STAGE_SCRIPTS := $(addprefix flow/scripts/,layout_corners.tcl layout_report.tcl)
+
+# The settings that every stage of a level gets. $(1) level (LANE or TOP)
+layout_stage_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$($(1)_SDC) LAYOUT_REPORTS=$($(1)_REPORTS) \
+	LAYOUT_SLOW_LIBS="$(SLOW_LIBS) $($(1)_SLOW_MACRO_LIBS)" LAYOUT_FAST_LIBS="$(FAST_LIBS) $($(1)_FAST_MACRO_LIBS)" \
+	LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" LAYOUT_SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
+	LAYOUT_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS)
+
+# The settings of each stage. $(1) level
+layout_cts_settings = LAYOUT_CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" LAYOUT_CLOCK_ROOT_BUFFER=$($(1)_CLOCK_ROOT_BUFFER) \
+	LAYOUT_CLOCK_CLUSTER_SIZE=$($(1)_CLOCK_CLUSTER_SIZE) LAYOUT_CLOCK_CLUSTER_DIAMETER=$($(1)_CLOCK_CLUSTER_DIAMETER) \
+	LAYOUT_CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) LAYOUT_MEMORY_CELLS="$($(1)_MEMORY_CELLS)" \
+	LAYOUT_MEMORY_CLOCK_PINS="$($(1)_MEMORY_CLOCK_PINS)" \
+	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+layout_grt_settings = LAYOUT_ROUTE_ADJUSTMENT=$($(1)_ROUTE_ADJUSTMENT) \
+	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+layout_fill_settings = LAYOUT_FILL_CELLS="$($(1)_FILL_CELLS)"
+layout_eco_settings = LAYOUT_ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) LAYOUT_ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
+	LAYOUT_FILL_CELLS="$($(1)_FILL_CELLS)"
+
+# $(1) level, $(2) stage, $(3) script, $(4) database of the stage before,
+# $(5) settings, $(6) threads
+define layout_stage
+$($(1)_RESULTS)/$(2).odb: $($(1)_BUILD)/stages/$(2).inputs
+	@mkdir -p $($(1)_REPORTS)
+	@echo "$($(1)_BUILD) $(2): flow/scripts/$(3)"
+	@$(call layout_stage_env,$(1)) $(5) LAYOUT_IN=$(4) LAYOUT_OUT=$$@ LAYOUT_DEF=$($(1)_BUILD)/stages/$(2).def \
+	  $$(call layout_script,flow/scripts/$(3),$($(1)_BUILD)/stages/$(2).log,$(6))
+
+$($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) FORCE
+	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS),$(call layout_stage_env,$(1)) $(5))
+endef
+
+# The five stages of a level. $(1) level, $(2) placed database
+define layout_stages
+$(eval $(call layout_stage,$(1),4_cts,layout_cts.tcl,$(2),$(call layout_cts_settings,$(1))))
+$(eval $(call layout_stage,$(1),5_1_grt,layout_grt.tcl,$($(1)_RESULTS)/4_cts.odb,$(call layout_grt_settings,$(1))))
+$(eval $(call layout_stage,$(1),5_2_route,layout_route.tcl,$($(1)_RESULTS)/5_1_grt.odb,,$($(1)_ROUTE_THREADS)))
+$(eval $(call layout_stage,$(1),5_3_fillcell,layout_fill.tcl,$($(1)_RESULTS)/5_2_route.odb,$(call layout_fill_settings,$(1))))
+$(eval $(call layout_stage,$(1),6_final,layout_eco.tcl,$($(1)_RESULTS)/5_3_fillcell.odb,$(call layout_eco_settings,$(1))))
+endef
+
+# LANE STAGES
+LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_SLOW_MACRO_LIBS := $(LANE_MACRO_LIBS)
+LANE_FAST_MACRO_LIBS := $(LANE_MACRO_LIBS)
+$(LANE_PLACED_DB): $(LANE_PLACED_DEF) ;
+$(eval $(call layout_stages,LANE,$(LANE_PLACED_DB)))
+
+.PHONY: lane-cts lane-grt lane-route lane-final lane-timing lane-signoff lane-routed-image
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_2_route.odb
+
+# FINAL LAYOUT
+# The routed ECO's DEF is the final layout. The stock flow's GDS step
+# streams it with the cells' layouts, which leaves the staging macros empty.
+LANE_FINAL_DB := $(LANE_RESULTS)/6_final.odb
+LANE_FINAL_DEF := $(LANE_BUILD)/tiller_lane.final.def
+LANE_GDS := $(LANE_BUILD)/tiller_lane.gds
+lane-final: $(LANE_GDS) lane-timing
+
+$(LANE_FINAL_DEF): $(LANE_FINAL_DB)
+	cp $(LANE_BUILD)/stages/6_final.def $(LANE_RESULTS)/6_final.def
+	cp $(LANE_BUILD)/stages/6_final.def $@
+
+$(LANE_GDS): $(LANE_FINAL_DEF)
+	rm -f $(LANE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_LAYOUT) \
+	  do-gds > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; exit 1; }
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+# Slack of both modes at both corners on the final layout, from extracted
+# wires: build/lane/reports/MODE.timing and the worst paths beside it.
+lane-timing: $(LANE_REPORTS)/func.timing $(LANE_REPORTS)/shift.timing
+$(LANE_REPORTS)/%.timing: $(LANE_FINAL_DB) flow/constraints/tiller_lane.%.sdc flow/scripts/layout_timing.tcl
+	@echo "timing of mode $*"
+	@$(call layout_stage_env,LANE) LAYOUT_SDC=flow/constraints/tiller_lane.$*.sdc LAYOUT_MODE=$* LAYOUT_IN=$(LANE_FINAL_DB) \
+	  $(call layout_script,flow/scripts/layout_timing.tcl,$(LANE_REPORTS)/$*.log)
+
+# SIGN-OFF
+lane-signoff: $(LANE_GDS)
+	signoff run signoff/tiller_lane.toml -j $(TOOL_THREADS) --out build/signoff/tiller_lane.full
+
+# ROUTED PICTURE
+lane-routed-image: $(LANE_FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_FINAL_DEF) IMAGE_FILE=doc/images/tiller_lane_routed.png \
+	  IMAGE_LEFS="$(LANE_MACRO_LEFS)" IMAGE_RESOLUTION=0.1 IMAGE_HIDDEN="M1 V1" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init flow/scripts/save_image.tcl > $(LANE_BUILD)/routed_image.log 2>&1
+
 # VIEWS
-# The placed lane as a block for the top: its LEF and a timing view for each
-# corner, each written in a session of its own.
+# The routed lane as a block for the top: its LEF and a timing view for each
+# corner from extracted wires, each written in a session of its own.
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := SS TT FF
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)/tiller_lane.lef
-$(LANE_VIEWS)/tiller_lane.lef: $(LANE_PLACED_DEF) $(LANE_CONSTRAINTS) flow/scripts/lane_views.tcl
+$(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/scripts/lane_views.tcl
 	mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(LANE_PLACED_DB) VIEW_SDC=$(LANE_SDC) VIEW_NAME=tiller_lane \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LANE_FINAL_DB) VIEW_SDC=$(LANE_SDC) VIEW_NAME=tiller_lane \
 	    VIEW_MACRO_LIBS="$(LANE_MACRO_LIBS)" VIEW_LIB=$(LANE_VIEWS)/tiller_lane_$$corner.lib \
 	    VIEW_LEF=$$([ $$corner = SS ] && echo $(LANE_VIEWS)/tiller_lane.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/scripts/lane_views.tcl,$(LANE_VIEWS)/$$corner.log); \
@@ -182,3 +298,40 @@ top-floorplan-check-fails: $(TOP_PLACED_DEF)
 	if CHECK_DEF=$(TOP_BUILD)/bad/moved_lane.def $(TOP_FLOORPLAN_CHECK) > $(TOP_BUILD)/bad/moved_lane.log 2>&1; then \
 	  echo "the top floorplan check passed a lane out of its column"; exit 1; fi
 	grep -E '^FAIL: lanes: not in one column' $(TOP_BUILD)/bad/moved_lane.log
+
+# TOP STAGES
+# The top goes on from its placement through the same stages as the lane,
+# with the lane's slow and fast views at their corners.
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_MEMORY_LIBS := $(filter-out $(LANE_VIEWS)/%,$(TOP_MACRO_LIBS))
+TOP_SLOW_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_SS.lib
+TOP_FAST_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_FF.lib
+$(TOP_PLACED_DB): $(TOP_PLACED_DEF) ;
+$(eval $(call layout_stages,TOP,$(TOP_PLACED_DB)))
+
+.PHONY: top-cts top-grt top-route top-final top-timing
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+
+# The top's GDS takes in the routed lane's.
+TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DEF := $(TOP_BUILD)/tiller_top.final.def
+TOP_GDS := $(TOP_BUILD)/tiller_top.gds
+top-final: $(TOP_GDS) top-timing
+
+$(TOP_FINAL_DEF): $(TOP_FINAL_DB)
+	cp $(TOP_BUILD)/stages/6_final.def $(TOP_RESULTS)/6_final.def
+	cp $(TOP_BUILD)/stages/6_final.def $@
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(LANE_GDS)
+	rm -f $(TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_LAYOUT) \
+	  ADDITIONAL_GDS=$(abspath $(LANE_GDS)) do-gds > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-timing: $(TOP_REPORTS)/func.timing $(TOP_REPORTS)/shift.timing
+$(TOP_REPORTS)/%.timing: $(TOP_FINAL_DB) flow/constraints/tiller_top.%.sdc flow/scripts/layout_timing.tcl
+	@echo "timing of mode $*"
+	@$(call layout_stage_env,TOP) LAYOUT_SDC=flow/constraints/tiller_top.$*.sdc LAYOUT_MODE=$* LAYOUT_IN=$(TOP_FINAL_DB) \
+	  $(call layout_script,flow/scripts/layout_timing.tcl,$(TOP_REPORTS)/$*.log)

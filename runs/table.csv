@@ -13,3 +13,6 @@ top_place_2,tiller_top,3_6 placement repair,cclk,-98.6,-393.8,23.5,not recorded,
 lane_place_4,tiller_lane (ready RTL),3_6 placement repair,clk,60.1,0.0,18.8,0.0966,not routed,6030 (cells taps macros),50.6,156.5 x 79.4
 top_place_3,tiller_top (ready RTL),3_6 placement repair,clk,160.5,0.0,25.0,0.0963,not routed,not recorded,71.0,274.8 x 360.5
 top_place_3,tiller_top (ready RTL),3_6 placement repair,cclk,206.3,0.0,39.9,0.0963,not routed,not recorded,71.0,274.8 x 360.5
+lane_route_1,tiller_lane (ready RTL),6 final and GDS (sign-off FAIL),clk,32.2 (sign-off SS),0.0,5.3 (sign-off FF),0.0966,0 (router and drc),5716.4,not recorded,156.5 x 79.4
+lane_route_2,tiller_lane (ready RTL),6 final and GDS (sign-off stopped after clocks),clk,36.4 (sign-off SS),0.0,6.2 (sign-off FF),not recorded,0 (router),not recorded,not recorded,156.5 x 79.4
+lane_route_3,tiller_lane (ready RTL),6 final and GDS (SIGNOFF PASS),clk,37.4 (sign-off SS),0.0,5.3 (sign-off FF),0.0966,0 (router and drc),5693.4,52.1,156.5 x 79.4

@@ -3,7 +3,8 @@ design = "designs/tiller_lane.json"
 
 [files]
 synth = "build/lane/synth/tiller_lane.v"
-def = "build/lane/tiller_lane.placed.def"
+def = "build/lane/tiller_lane.final.def"
+gds = "build/lane/tiller_lane.gds"
 
 [[mode]]
 name = "func"

@@ -15,9 +15,11 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
 read_db $::env(VIEW_DB)
 
 set ::tiller_view 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # The model would count any source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]

@@ -8,10 +8,15 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Rails and straps would cover the cells. The default resolution gives an
-# image too large to write, so it is set in um a pixel.
+# Rails and straps would cover the cells of a placed layout, so their
+# layers are hidden unless IMAGE_HIDDEN names others. The default
+# resolution gives an image too large to write, so it is set in um a pixel.
 set hidden {}
-foreach layer {M1 M2 M5 V1 V2 V3 V4} {
+set hidden_layers {M1 M2 M5 V1 V2 V3 V4}
+if {[info exists ::env(IMAGE_HIDDEN)]} {
+  set hidden_layers $::env(IMAGE_HIDDEN)
+}
+foreach layer $hidden_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$hidden $::env(IMAGE_FILE)

@@ -1,0 +1,164 @@
+source flow/scripts/layout_corners.tcl
+source flow/scripts/layout_report.tcl
+read_db $::env(LAYOUT_IN)
+read_sdc $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal $::env(LAYOUT_SIGNAL_LAYERS) -clock $::env(LAYOUT_CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform's clock estimate (51 ohm/um) is that of the thin layers. The
+# tree is routed on M4 and above, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# MEMORY CLOCKS
+# The tree builder would give the memories a tree of their own, clocked
+# well before the flops. Their clock pins are taken off their clock nets
+# here, and get a buffer of their own after the tree. Hardened blocks stay
+# on the tree, which balances them by the insertion delay of their views.
+# Pins are grouped by macro and net, because a two-clock memory has one
+# pin on each clock.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set memory 0
+  foreach pattern $::env(LAYOUT_MEMORY_CELLS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set memory 1
+    }
+  }
+  if {!$memory} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(LAYOUT_MEMORY_CLOCK_PINS) && [$iterm getNet] ne "NULL"} {
+      dict lappend memory_clock_pins [list $inst [[$iterm getNet] getName]] $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $::env(LAYOUT_CLOCK_BUFFERS) -root_buf $::env(LAYOUT_CLOCK_ROOT_BUFFER) \
+  -sink_clustering_size $::env(LAYOUT_CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(LAYOUT_CLOCK_CLUSTER_DIAMETER) \
+  -max_skew $::env(LAYOUT_CLOCK_MAX_SKEW)
+
+# Each memory's buffer hangs beside a leaf buffer of its own free-running
+# clock, on the same parent net, so that the memory is clocked with the
+# flops. Hung on a leaf net itself, the memory pins and their wire had
+# taken that leaf's flops over the clock slew limit.
+proc clock_root {net} {
+  set gated 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  list [$net getName] $gated
+}
+
+set leaf_drivers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {!$clocks_registers} continue
+  lassign [clock_root $net] root gated
+  if {!$gated} {
+    dict lappend leaf_drivers $root $driver
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $::env(LAYOUT_CLOCK_BUFFERS) 0]]
+set index 0
+dict for {key iterms} $memory_clock_pins {
+  lassign $key macro clock_net
+  lassign [clock_root [$block findNet $clock_net]] root gated
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set best ""
+  set best_distance 1e18
+  foreach driver [dict get $leaf_drivers $root] {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set parent [[[$best getInst] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # The buffer starts on the macro's edge next to its pins, and
+  # legalization moves it to the first row beyond the halo.
+  set box [$macro getBBox]
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set x [$box xMax]
+  } else {
+    set x [expr {[$box xMin] - [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 950 [format "memory clock: %s on %s by %s from %s, beside %s" [$macro getName] $root \
+    [$buffer getName] [$parent getName] [[$best getInst] getName]]
+  incr index
+}
+
+# SCAN ENABLE TRUNK
+# The nets above the leaves of the scan enable tree span the block, and
+# their wire alone took the slew at the next buffers to 0.46 ns in the
+# lane. They are freed from dont_touch here, so that repair_design can put
+# repeaters on them. The leaves stay as the tree script built them.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_([0-9]+)_[0-9]+_buffer$} [$inst getName] -> level] && $level > 0} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Read again, so that the port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing 4_0_tree $::env(LAYOUT_REPORTS)/4_0_tree.timing
+report_clock_latency > $::env(LAYOUT_REPORTS)/4_0_tree.latency
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(LAYOUT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(LAYOUT_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_timing 4_cts $::env(LAYOUT_REPORTS)/4_cts.timing
+report_clock_latency > $::env(LAYOUT_REPORTS)/4_cts.latency
+
+write_db $::env(LAYOUT_OUT)
+write_def $::env(LAYOUT_DEF)

@@ -1,0 +1,32 @@
+# CLOCK TREE
+# As in the lane. The lanes stay on the tree as sinks, balanced by the
+# clock insertion delay that their views give.
+TOP_CLOCK_BUFFERS          ?= BUFx12_ASAP7_75t_L
+TOP_CLOCK_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_L
+TOP_CLOCK_CLUSTER_SIZE     ?= 30
+TOP_CLOCK_CLUSTER_DIAMETER ?= 40
+TOP_CLOCK_MAX_SKEW         ?= 30
+
+# The memories' clock pins get buffers of their own after the tree. The
+# FIFO's register file has one pin on each clock.
+TOP_MEMORY_CELLS      ?= fakeram* fakeregfile_*
+TOP_MEMORY_CLOCK_PINS ?= clk rclk wclk
+
+# REPAIR
+TOP_SETUP_MARGIN ?= 10
+TOP_HOLD_MARGIN  ?= 5
+
+# ROUTING
+# Signals on M2 to M7 and clocks on M4 to M7, as for placement in
+# config.mk. The supply takes M1, M2, M5, M8 and M9.
+TOP_SIGNAL_LAYERS    ?= M2-M7
+TOP_CLOCK_LAYERS     ?= M4-M7
+TOP_ROUTE_ADJUSTMENT ?= 0.25
+TOP_ROUTE_THREADS    ?= 8
+
+# FILL
+TOP_FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ROUTED ECO
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN  ?= 0
