@@ -52,3 +52,6 @@ the lane does not set) and the ECO gained its stage in mode ``shift``. The
 lane was built again from its placement, and the final DEF came out byte for
 byte the same as the signed one. Its GDS differs in the time stamps only,
 and drc and lvs passed again on it alone (``build/signoff/tiller_lane.decks``).
+Later the clock tree stage took the scan enable levels to free as a setting
+(1 in the lane, 0 at the top). The lane's tree stage ran again and wrote the
+same database, so its input records kept the later stages from running.
