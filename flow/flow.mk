@@ -88,7 +88,7 @@ layout_stage_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$($(1)_SDC) LAYOUT_RE
 layout_cts_settings = LAYOUT_CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" LAYOUT_CLOCK_ROOT_BUFFER=$($(1)_CLOCK_ROOT_BUFFER) \
 	LAYOUT_CLOCK_CLUSTER_SIZE=$($(1)_CLOCK_CLUSTER_SIZE) LAYOUT_CLOCK_CLUSTER_DIAMETER=$($(1)_CLOCK_CLUSTER_DIAMETER) \
 	LAYOUT_CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) LAYOUT_MEMORY_CELLS="$($(1)_MEMORY_CELLS)" \
-	LAYOUT_MEMORY_CLOCK_PINS="$($(1)_MEMORY_CLOCK_PINS)" \
+	LAYOUT_MEMORY_CLOCK_PINS="$($(1)_MEMORY_CLOCK_PINS)" LAYOUT_SCAN_ENABLE_FREE_LEVEL=$($(1)_SCAN_ENABLE_FREE_LEVEL) \
 	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
 layout_grt_settings = LAYOUT_ROUTE_ADJUSTMENT=$($(1)_ROUTE_ADJUSTMENT) \
 	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
@@ -109,17 +109,23 @@ $($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS)
 	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS),$(call layout_stage_env,$(1)) $(5))
 endef
 
-# The five stages of a level. $(1) level, $(2) placed database
+# The stages of a level. The routed ECO runs in mode shift first, whose
+# links between the top's clocks need hold repair, then in mode func.
+# $(1) level, $(2) placed database
 define layout_stages
 $(eval $(call layout_stage,$(1),4_cts,layout_cts.tcl,$(2),$(call layout_cts_settings,$(1))))
 $(eval $(call layout_stage,$(1),5_1_grt,layout_grt.tcl,$($(1)_RESULTS)/4_cts.odb,$(call layout_grt_settings,$(1))))
 $(eval $(call layout_stage,$(1),5_2_route,layout_route.tcl,$($(1)_RESULTS)/5_1_grt.odb,,$($(1)_ROUTE_THREADS)))
 $(eval $(call layout_stage,$(1),5_3_fillcell,layout_fill.tcl,$($(1)_RESULTS)/5_2_route.odb,$(call layout_fill_settings,$(1))))
-$(eval $(call layout_stage,$(1),6_final,layout_eco.tcl,$($(1)_RESULTS)/5_3_fillcell.odb,$(call layout_eco_settings,$(1))))
+$(eval $(call layout_stage,$(1),6_1_shift_eco,layout_eco.tcl,$($(1)_RESULTS)/5_3_fillcell.odb,$(call layout_eco_settings,$(1)) \
+	LAYOUT_MODE=shift LAYOUT_SDC=$($(1)_SHIFT_SDC)))
+$(eval $(call layout_stage,$(1),6_final,layout_eco.tcl,$($(1)_RESULTS)/6_1_shift_eco.odb,$(call layout_eco_settings,$(1)) \
+	LAYOUT_MODE=func))
 endef
 
 # LANE STAGES
 LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_SHIFT_SDC := flow/constraints/tiller_lane.shift.sdc
 LANE_SLOW_MACRO_LIBS := $(LANE_MACRO_LIBS)
 LANE_FAST_MACRO_LIBS := $(LANE_MACRO_LIBS)
 $(LANE_PLACED_DB): $(LANE_PLACED_DEF) ;
@@ -303,6 +309,7 @@ top-floorplan-check-fails: $(TOP_PLACED_DEF)
 # The top goes on from its placement through the same stages as the lane,
 # with the lane's slow and fast views at their corners.
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SHIFT_SDC := flow/constraints/tiller_top.shift.sdc
 TOP_MEMORY_LIBS := $(filter-out $(LANE_VIEWS)/%,$(TOP_MACRO_LIBS))
 TOP_SLOW_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_SS.lib
 TOP_FAST_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_FF.lib

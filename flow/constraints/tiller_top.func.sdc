@@ -31,11 +31,11 @@ set_input_delay {*}$cache_outside 0 [get_ports crst_n]
 
 # SCAN LINKS BETWEEN THE CLOCKS
 # scan_en is held low here, so no flop reads its SI. A chain that holds
-# cclk flops starts with them, right after scan_in, and goes on through clk
-# flops and the lanes, so it has two links between the clocks: from scan_in
-# (timed on clk) into a cclk flop, and from the last cclk flop into a clk
-# flop. Such links keep the crossings' bound of 1.0 ns and lose their
-# hold check, since the clocks have no phase here.
+# cclk flops starts with one clk flop and then its cclk flops, and goes on
+# through clk flops and the lanes, so it has two links between the clocks:
+# from that first clk flop into a cclk flop, and from the last cclk flop
+# into a clk flop. Such links keep the crossings' bound of 1.0 ns and lose
+# their hold check, since the clocks have no phase here.
 # The cclk flops are the egress read side and the cache reset synchronizer.
 set cache_scan_inputs [get_pins {u_egress.u_read.*/SI u_cache_reset_sync.*/SI}]
 set core_scan_inputs [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == SI"]

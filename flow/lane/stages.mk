@@ -12,6 +12,10 @@ LANE_CLOCK_MAX_SKEW         ?= 30
 LANE_MEMORY_CELLS       ?= fakeregfile_*
 LANE_MEMORY_CLOCK_PINS  ?= rclk wclk
 
+# The scan enable tree's levels from this one up are left to repair. The
+# leaves (level 0) stay as the tree script built them.
+LANE_SCAN_ENABLE_FREE_LEVEL ?= 1
+
 # REPAIR
 # Margins in ps at both corners, kept at the tree and at global routing for
 # what the detailed routes add.

@@ -129,13 +129,15 @@ dict for {key iterms} $memory_clock_pins {
   incr index
 }
 
-# SCAN ENABLE TRUNK
+# SCAN ENABLE TREE
 # The nets above the leaves of the scan enable tree span the block, and
 # their wire alone took the slew at the next buffers to 0.46 ns in the
-# lane. They are freed from dont_touch here, so that repair_design can put
-# repeaters on them. The leaves stay as the tree script built them.
+# lane. The levels from LAYOUT_SCAN_ENABLE_FREE_LEVEL up are freed from
+# dont_touch here, so that repair_design can put repeaters on them. At the
+# top the leaves too, whose flops lie far apart in places.
 foreach inst [$block getInsts] {
-  if {[regexp {^scan_enable_([0-9]+)_[0-9]+_buffer$} [$inst getName] -> level] && $level > 0} {
+  if {[regexp {^scan_enable_([0-9]+)_[0-9]+_buffer$} [$inst getName] -> level] &&
+      $level >= $::env(LAYOUT_SCAN_ENABLE_FREE_LEVEL)} {
     $inst setDoNotTouch 0
     [[$inst findITerm Y] getNet] setDoNotTouch 0
   }

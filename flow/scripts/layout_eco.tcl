@@ -10,17 +10,19 @@ set_routing_layers -signal $::env(LAYOUT_SIGNAL_LAYERS) -clock $::env(LAYOUT_CLO
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTED TIMING
-# Endpoints under the margins, at either corner, are mended on the routed
-# database. Without any, the database passes unchanged.
+# One session a mode, with that mode's constraints. Endpoints under the
+# margins, at either corner, are mended on the routed database. Without
+# any, the database passes unchanged.
+set mode $::env(LAYOUT_MODE)
 extract_parasitics -for_timing -ext_model_file $rules
-report_stage_timing 6_0_routed $::env(LAYOUT_REPORTS)/6_0_routed.timing
+report_stage_timing eco_${mode}_before $::env(LAYOUT_REPORTS)/eco_$mode.before.timing
 set setup_margin $::env(LAYOUT_ECO_SETUP_MARGIN)
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $setup_margin]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
-utl::info FLW 960 "routed eco: $setup_misses setup and $hold_misses hold endpoints under the margins"
+utl::info FLW 960 "routed eco, mode $mode: $setup_misses setup and $hold_misses hold endpoints under the margins"
 
 # ECO
 if {$setup_misses || $hold_misses} {
@@ -47,4 +49,4 @@ write_def $::env(LAYOUT_DEF)
 if {$setup_misses || $hold_misses} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
-report_stage_timing 6_final $::env(LAYOUT_REPORTS)/6_final.timing
+report_stage_timing eco_${mode}_after $::env(LAYOUT_REPORTS)/eco_$mode.after.timing

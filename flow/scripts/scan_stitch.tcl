@@ -4,9 +4,10 @@
 # A synchronizer's first stage is always followed by its second stage,
 # because a first stage must feed nothing but the next flop.
 #
-# With SCAN_LEAD_CLOCK set (the top), the flops of that clock lead their
-# chain, so that a chain changes clock only after scan_in and after its last
-# such flop, and the functional constraints can bound those two links.
+# With SCAN_LEAD_CLOCK set (the top), the flops of that clock follow the
+# first flop of their chain, so that a chain changes clock only twice, into
+# the first such flop and after the last, and the functional constraints can
+# bound those two links.
 #
 # With SCAN_TAIL_INSTANCE set (the top), a chain ends on that block's
 # scan_in pin instead of scan_out, and the block's own chains carry it on.
@@ -102,6 +103,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$partner ne [$inst getName] && [dict exists $second_stages $partner]} {
       lappend ordered [dict get $second_stages $partner]
       dict unset second_stages $partner
+    }
+  }
+
+  # With a lead clock, the band's first flop of the other clock goes ahead
+  # of the lead flops, so that scan_in meets a flop of its own clock. The
+  # link into the lead flops then starts at a register, whose latency the
+  # crossing bound ignores. From the port, the bound had also counted the
+  # clock latency within the port's budget, 600 ps at the top.
+  if {$lead_clock ne "" && [llength $ordered] && [clock_port [lindex $ordered 0]] eq $lead_clock} {
+    set index 0
+    foreach inst $ordered {
+      if {[clock_port $inst] ne $lead_clock && ![regexp {(^|\.)stage[12](\\?\[|\$)} [$inst getName]]} {
+        set ordered [linsert [lreplace $ordered $index $index] 0 $inst]
+        break
+      }
+      incr index
     }
   }
 

@@ -29,7 +29,17 @@ add_pdn_connect -grid lanes -layers {M5 M8}
 # Their supply pins run on M4. M5 straps over them join those pins to the
 # M8 straps.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8}
+
+# FIFO REGISTER FILE
+# It is only 8.4 um wide, so straps at 5.4 um met the M8 straps in a few
+# via stacks, and its 2 mW dropped 4.5 % of the supply (run top_route_2).
+# Its straps stand at 1.08 um.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M8}

@@ -12,6 +12,11 @@ TOP_CLOCK_MAX_SKEW         ?= 30
 TOP_MEMORY_CELLS      ?= fakeram* fakeregfile_*
 TOP_MEMORY_CLOCK_PINS ?= clk rclk wclk
 
+# The whole scan enable tree is left to repair. Some of its leaves drive
+# flops far apart, whose SE pins saw up to 0.47 ns of slew at SS (run
+# top_route_2).
+TOP_SCAN_ENABLE_FREE_LEVEL ?= 0
+
 # REPAIR
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN  ?= 5
