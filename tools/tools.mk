@@ -67,3 +67,15 @@ define check_equivalence
 	cd $$(realpath $(2)) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -5 check.log; echo "equivalence exit $$status"; exit $$status
 endef
+
+# SIMULATION
+# Four-state simulation without timing, at seed 1. The cell models' specify
+# blocks hold only zero delays, and are left out. $(1) top module, $(2) cell
+# model files, whose modules give way to any other definition, $(3) source
+# files, $(4) include folder, $(5) log, $(6) plusargs. The file list goes
+# beside the log, and only the status is returned.
+SIMULATION_EXE ?= poppy
+SIMULATION_TIME_LIMIT ?= 900
+simulation_status = printf '%s\n' $(foreach model,$(2),'-v $(model)') $(3) > $(basename $(5)).f && \
+	timeout $(SIMULATION_TIME_LIMIT) $(SIMULATION_EXE) sim -f $(basename $(5)).f --top $(1) -nospecify \
+	  $(if $(4),+incdir+$(4)) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --seed 1 $(6) > $(5) 2>&1
