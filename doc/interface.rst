@@ -138,7 +138,8 @@ Egress messages
 ---------------
 
 Every message starts with a word whose bits 63:62 give its kind, equal to
-``m_axis_tuser`` on all of its words. ``m_axis_tlast`` marks its last word.
+``m_axis_tuser`` on all of its words. ``m_axis_tlast`` marks its last word,
+and is low whenever ``m_axis_tvalid`` is low.
 
 ===== =============== ===== =================================================
 tuser message         words fields

@@ -152,10 +152,12 @@ module tiller_fifo_read (
   always_ff @(posedge cclk) begin
     if (!crst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       skid_count <= 2'd0;
       skid_first <= 1'b0;
     end else if (head_free) begin
       m_axis_tvalid <= (skid_count != 2'd0) || pending;
+      m_axis_tlast <= head_next.last && ((skid_count != 2'd0) || pending);
       skid_count <= count_if_free;
       skid_first <= skid_first ^ (skid_count != 2'd0);
     end else begin
@@ -163,7 +165,6 @@ module tiller_fifo_read (
     end
     if (head_free) begin
       m_axis_tdata <= head_next.data;
-      m_axis_tlast <= head_next.last;
       m_axis_tuser <= head_next.kind;
     end
     if (pending) begin
