@@ -11,6 +11,8 @@ LEVELS := tiller_lane tiller_top
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/signoff/checks.mk
+include flow/signoff/simulation.mk
 include model/model.mk
 
 # The protocol models need the Murphi compiler from Debian's rumur package.
@@ -20,16 +22,33 @@ model-tools:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 
 # FUNCTION CHECKS
-# The testbenches and mutants of each level, judged by the sign-off command.
+# The testbenches, their coverage of the RTL and the mutants of each level,
+# judged by the sign-off command.
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 # CONTINUOUS INTEGRATION
 # Function checks, the lane through global placement, equivalence of that
-# netlist, early constraint checks of both levels and the floorplan check.
-test: function lane-place lane-eqcheck lane-early top-early lane-floorplan-check checks-fail
+# netlist, early constraint checks of both levels and the floorplan checks.
+test: function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each, the
+# hand-off views, our own checks across the levels and each of these on a
+# bad input. Every step runs even when one before it failed, and the target
+# fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) lane-final lane-signoff || status=1; \
+	$(MAKE) top-final top-signoff || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-layout-checks || status=1; \
+	$(MAKE) signoff-simulation-checks || status=1; \
+	$(MAKE) signoff-checks-fail-layout || status=1; \
+	$(MAKE) signoff-checks-fail-simulation || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
