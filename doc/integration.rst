@@ -56,8 +56,8 @@ Test
 The block has full scan with eight chains, ``scan_in[7:0]`` on the west edge
 and ``scan_out[7:0]`` on the east edge, shifted at 10 MHz with ``scan_en``
 high. In functional operation ``scan_en`` must be low. The chains run
-through the top's own flops first and then through ``u_lane0`` to
-``u_lane3``.
+through ``u_lane0`` to ``u_lane3`` first and then through the top's own
+flops.
 
 Power
 -----

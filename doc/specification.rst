@@ -203,8 +203,8 @@ shift both   10 ns      mode shift
 - Modes are ``func`` (``scan_en`` low by case analysis) and ``shift`` (both
   clocks at 10 ns, ``scan_en`` timed). Flops are swapped to scan flops after
   the floorplan and stitched by location after the first global placement.
-  Each level has eight chains; the top's chains run through its own flops and
-  then through ``u_lane0`` to ``u_lane3``.
+  Each level has eight chains; the top's chains run through ``u_lane0`` to
+  ``u_lane3`` and then through the top's own flops.
 - Clock gates are ICGx1 cells behind the ``tiller_clock_gate`` wrapper, with
   SE on ``scan_en``. Each engine's state is gated by its own gate.
 - The crossings are the Gray pointers, the reset sensing between the FIFO
@@ -222,7 +222,7 @@ Scan ports have 3 ns in mode shift.
 Floorplan
 ---------
 
-- Lane: about 134 x 67 um until the outline is frozen, long side east-west.
+- Lane: 156.492 x 79.380 um, frozen at RTL freeze, long side east-west.
   The staging macros sit near the west end with their pins facing east, the
   north one at the west edge and the south one at least 12 um further east,
   so that every north-south cut keeps about 30 um open for the job bus. Job
@@ -239,6 +239,40 @@ Floorplan
   the east edge. The sibling bus runs east-west on M6 over the lanes, with
   repeaters only in the west and east regions. Channels carry wires only.
   The supply is on M8 and M9, strapped to each lane's M5 pins.
+
+RTL freeze
+----------
+
+The RTL of the base revision is frozen as it stands in commit ``295cccd``
+("Egress: m_axis_tlast low whenever m_axis_tvalid is low"). From here on an RTL change needs a
+reason from a report, a review or a failing test, and the runs that show it.
+
+We derived each outline from the synthesized base netlist and froze it with
+its pins:
+
+======== ====================== ============ ===============================
+level    die                    area         basis
+======== ====================== ============ ===============================
+lane     156.492 x 79.380 um    12,422 um2   synthesized cells and staging
+                                             macros at 43.9% of the core,
+                                             aspect 0.5
+top      274.806 x 360.450 um   99,054 um2   its columns: west region
+                                             20 um, lane column, node-cache
+                                             column, ordering region 28 um,
+                                             tag array and FIFO
+======== ====================== ============ ===============================
+
+- The keyed revision adds about 8% to the lane's logic, mostly at the
+  engines' state load, which takes the lane from 43.9% to about 47.4% of
+  the same core. It adds no lane pin, because the job bus already carries
+  ``job_epoch``, ``job_level`` and ``job_index``.
+- At the top the keyed revision uses the command and configuration codes
+  that the interface note reserves for it, so the top's ports stay too.
+- The flow holds the outlines at ``LANE_DIE_SIZE`` and ``TOP_DIE_SIZE``.
+  The pins of both levels are recorded in ``flow/lane/frozen_pins.txt`` and
+  ``flow/top/frozen_pins.txt`` (written by ``make lane-pin-record`` and
+  ``make top-pin-record`` from the placed blocks), and the floorplan checks
+  fail on any pin that differs from its record.
 
 Budgets
 -------

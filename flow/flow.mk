@@ -163,8 +163,9 @@ $(LANE_REPORTS)/%.timing: $(LANE_FINAL_DB) flow/constraints/tiller_lane.%.sdc fl
 	  $(call layout_script,flow/scripts/layout_timing.tcl,$(LANE_REPORTS)/$*.log)
 
 # SIGN-OFF
+# The top's check of its levels reads the lane's run in its default folder.
 lane-signoff: $(LANE_GDS)
-	signoff run signoff/tiller_lane.toml -j $(TOOL_THREADS) --out build/signoff/tiller_lane.full
+	signoff run signoff/tiller_lane.toml -j $(TOOL_THREADS) --out build/signoff/tiller_lane
 
 # ROUTED PICTURE
 lane-routed-image: $(LANE_FINAL_DEF)
@@ -180,13 +181,13 @@ LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := SS TT FF
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)/tiller_lane.lef
-$(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/scripts/lane_views.tcl
+$(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/scripts/block_views.tcl
 	mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(LANE_FINAL_DB) VIEW_SDC=$(LANE_SDC) VIEW_NAME=tiller_lane \
 	    VIEW_MACRO_LIBS="$(LANE_MACRO_LIBS)" VIEW_LIB=$(LANE_VIEWS)/tiller_lane_$$corner.lib \
 	    VIEW_LEF=$$([ $$corner = SS ] && echo $(LANE_VIEWS)/tiller_lane.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call layout_script,flow/scripts/lane_views.tcl,$(LANE_VIEWS)/$$corner.log); \
+	    $(call layout_script,flow/scripts/block_views.tcl,$(LANE_VIEWS)/$$corner.log); \
 	done
 
 # EARLY SIGN-OFF
@@ -213,7 +214,7 @@ lane-floorplan-check: $(LANE_PLACED_DEF)
 # port, and the top's floorplan check on a top whose u_lane2 has left the
 # lane column.
 .PHONY: checks-fail lane-floorplan-check-fails lane-placed-check-fails top-floorplan-check-fails
-checks-fail: lane-floorplan-check-fails lane-placed-check-fails top-floorplan-check-fails
+checks-fail: lane-floorplan-check-fails lane-placed-check-fails top-floorplan-check-fails lane-frozen-pins-fails
 
 lane-floorplan-check-fails: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE_BUILD)/bad
@@ -221,6 +222,29 @@ lane-floorplan-check-fails: $(LANE_PLACED_DEF)
 	if CHECK_DEF=$(LANE_BUILD)/bad/rotated_macro.def $(LANE_FLOORPLAN_CHECK) > $(LANE_BUILD)/bad/rotated_macro.log 2>&1; then \
 	  echo "the floorplan check passed a rotated macro"; exit 1; fi
 	grep -E '^FAIL: macros: .*stage_north.* is R0' $(LANE_BUILD)/bad/rotated_macro.log
+
+# The frozen pin check on a lane whose rst_n pin has moved one row north.
+lane-frozen-pins-fails: $(LANE_PLACED_DEF)
+	mkdir -p $(LANE_BUILD)/bad
+	awk '/^    - rst_n \+ NET/ { pin = 1 } pin && /\+ PLACED/ { match($$0, /\( [0-9]+ [0-9]+ \)/); \
+	  split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 270 " )"); pin = 0 } \
+	  { print }' $(LANE_PLACED_DEF) > $(LANE_BUILD)/bad/moved_pin.def
+	if CHECK_DEF=$(LANE_BUILD)/bad/moved_pin.def $(LANE_FLOORPLAN_CHECK) > $(LANE_BUILD)/bad/moved_pin.log 2>&1; then \
+	  echo "the floorplan check passed a moved pin"; exit 1; fi
+	grep -E '^FAIL: frozen pins: 1 differ, first .*rst_n' $(LANE_BUILD)/bad/moved_pin.log
+
+# FROZEN PIN RECORDS
+# Written once at RTL freeze from the placed blocks and committed; the
+# floorplan checks hold every later layout to them.
+.PHONY: lane-pin-record top-pin-record
+lane-pin-record: $(LANE_PLACED_DEF)
+	CHECK_DEF=$(LANE_PLACED_DEF) PIN_RECORD=flow/lane/frozen_pins.txt CHECK_CONFIG=flow/lane/config.mk \
+	  CHECK_LEFS="$(LANE_MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init flow/scripts/write_pin_record.tcl
+top-pin-record: $(TOP_PLACED_DEF)
+	CHECK_DEF=$(TOP_PLACED_DEF) PIN_RECORD=flow/top/frozen_pins.txt CHECK_CONFIG=flow/top/config.mk \
+	  CHECK_LEFS="$(TOP_MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init flow/scripts/write_pin_record.tcl
 
 lane-placed-check-fails: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE_BUILD)/bad
@@ -342,3 +366,55 @@ $(TOP_REPORTS)/%.timing: $(TOP_FINAL_DB) flow/constraints/tiller_top.%.sdc flow/
 	@echo "timing of mode $*"
 	@$(call layout_stage_env,TOP) LAYOUT_SDC=flow/constraints/tiller_top.$*.sdc LAYOUT_MODE=$* LAYOUT_IN=$(TOP_FINAL_DB) \
 	  $(call layout_script,flow/scripts/layout_timing.tcl,$(TOP_REPORTS)/$*.log)
+
+# TOP ROUTED PICTURE
+.PHONY: top-routed-image
+top-routed-image: $(TOP_FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=doc/images/tiller_top_routed.png \
+	  IMAGE_LEFS="$(TOP_MACRO_LEFS)" IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init flow/scripts/save_image.tcl > $(TOP_BUILD)/routed_image.log 2>&1
+
+# TOP SIGN-OFF
+# Its check of the levels reads the lane's run, which must have passed on
+# the same GDS and RTL, so make signoff runs the lane first.
+.PHONY: top-signoff
+top-signoff: $(TOP_GDS)
+	signoff run signoff/tiller_top.toml -j $(TOOL_THREADS) --out build/signoff/tiller_top
+
+# TOP VIEWS
+# The top as a block for the chip: its LEF and a timing view for each
+# corner, with the lanes' views of that corner, one corner a session.
+TOP_VIEWS := $(TOP_BUILD)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/tiller_top.lef
+$(TOP_VIEWS)/tiller_top.lef: $(TOP_FINAL_DEF) $(TOP_CONSTRAINTS) $(LANE_VIEWS)/tiller_lane.lef flow/scripts/block_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL_DB) VIEW_SDC=$(TOP_SDC) VIEW_NAME=tiller_top \
+	    VIEW_MACRO_LIBS="$(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_$$corner.lib" VIEW_LIB=$(TOP_VIEWS)/tiller_top_$$corner.lib \
+	    VIEW_LEF=$$([ $$corner = SS ] && echo $(TOP_VIEWS)/tiller_top.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/scripts/block_views.tcl,$(TOP_VIEWS)/$$corner.log); \
+	done
+
+# HAND-OFF VIEWS
+# build/handoff/LEVEL holds each level's GDS, LEF, Liberty of each corner,
+# final netlist, SPEF and the constraints of both modes as the tools read
+# them. $(1) level (LANE or TOP), $(2) design name
+HANDOFF := build/handoff
+define handoff_level
+$(HANDOFF)/$(2)/$(2).v: $($(1)_GDS) $($(1)_VIEWS)/$(2).lef $($(1)_CONSTRAINTS) flow/scripts/handoff.tcl
+	mkdir -p $(HANDOFF)/$(2)
+	for mode in shift func; do \
+	  HANDOFF_LIBS="$(SLOW_LIBS) $($(1)_SLOW_MACRO_LIBS)" HANDOFF_DB=$($(1)_FINAL_DB) \
+	    HANDOFF_SDC=flow/constraints/$(2).$$$$mode.sdc HANDOFF_OUT_SDC=$(HANDOFF)/$(2)/$(2).$$$$mode.sdc \
+	    HANDOFF_NETLIST=$$$$([ $$$$mode = func ] && echo $$@) HANDOFF_SPEF=$(HANDOFF)/$(2)/$(2).spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $$(call layout_script,flow/scripts/handoff.tcl,$(HANDOFF)/$(2)/$$$$mode.log); \
+	done
+	cp $($(1)_GDS) $($(1)_VIEWS)/$(2).lef $($(1)_VIEWS)/$(2)_*.lib $(HANDOFF)/$(2)/
+endef
+$(eval $(call handoff_level,LANE,tiller_lane))
+$(eval $(call handoff_level,TOP,tiller_top))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/tiller_lane/tiller_lane.v $(HANDOFF)/tiller_top/tiller_top.v

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/top/synth/tiller_top.v"
-def = "build/top/tiller_top.placed.def"
+def = "build/top/tiller_top.final.def"
+gds = "build/top/tiller_top.gds"
 
 [[mode]]
 name = "func"
@@ -29,13 +30,14 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "tiller_lane"
 lef = "build/lane/views/tiller_lane.lef"
+gds = "build/lane/tiller_lane.gds"
 lib = { slow = "build/lane/views/tiller_lane_SS.lib", typical = "build/lane/views/tiller_lane_TT.lib", fast = "build/lane/views/tiller_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after the first global placement and run through the lanes"
+reason = "scan chains are stitched by the flow after the first global placement; the RTL joins them through the lanes, and the flow carries them on from u_lane3 through the top's flops to scan_out"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -51,11 +53,6 @@ reason = "FIFO pointers, published one Gray code a cycle"
 scheme = "synchroniser"
 from = ["u_core_reset_sync.*", "u_cache_reset_sync.*"]
 reason = "each FIFO side senses the other side's synchronized reset to empty the FIFO when both are active"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_egress.u_fifo.*"]
-reason = "FIFO words, read only below the synchronized write pointer"
 
 [[timing.port]]
 name = "*"

@@ -127,3 +127,63 @@ proc pins_face {inst side} {
   }
   return 1
 }
+
+# FROZEN OUTLINE AND PINS
+# Each pin of the block against the record written at RTL freeze
+# (flow/scripts/write_pin_record.tcl): its layer and the centre of its
+# shape, in um.
+proc check_frozen_pins {record} {
+  global block
+  if {![file exists $record]} {
+    fail "frozen pins: no record $record"
+    return
+  }
+  set frozen {}
+  set file [open $record]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 4} {
+      fail "frozen pins: unreadable line '$line' in $record"
+      close $file
+      return
+    }
+    dict set frozen [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  set moved {}
+  set seen 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr seen
+    set place [pin_place $bterm]
+    if {![dict exists $frozen $name]} {
+      lappend moved "$name (new)"
+    } elseif {[lindex $place 0] ne [lindex [dict get $frozen $name] 0] ||
+              abs([lindex $place 1] - [lindex [dict get $frozen $name] 1]) > 0.001 ||
+              abs([lindex $place 2] - [lindex [dict get $frozen $name] 2]) > 0.001} {
+      lappend moved "$name at $place, frozen at [dict get $frozen $name]"
+    }
+  }
+  if {$seen != [dict size $frozen]} {
+    lappend moved "$seen pins against [dict size $frozen] frozen"
+  }
+  if {[llength $moved]} {
+    fail "frozen pins: [llength $moved] differ, first [lrange $moved 0 3]"
+  } else {
+    pass "frozen pins: all $seen pins as at RTL freeze"
+  }
+}
+
+# Layer and centre of a pin's first shape, in um.
+proc pin_place {bterm} {
+  global dbu
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      return [list [[$box getTechLayer] getName] [format %.3f $x] [format %.3f $y]]
+    }
+  }
+  return [list none 0 0]
+}

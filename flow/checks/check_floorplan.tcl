@@ -13,21 +13,23 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set die_size [setting LANE_DIE_SIZE]
 if {[llength $die_size] == 2} {
   lassign $die_size want_width want_height
-  if {abs($width - $want_width) > 0.3 || abs($height - $want_height) > 0.3} {
-    fail "outline: die $width x $height um, LANE_DIE_SIZE asks $die_size"
-  }
-} else {
-  set utilization [expr {100.0 * $synth_area / $core_area}]
-  set want [setting LANE_UTILIZATION]
-  if {abs($utilization - $want) > 1.0} {
-    fail [format "outline: synthesized cells and macros fill %.1f %% of the core, LANE_UTILIZATION is %s" $utilization $want]
+  if {abs($width - $want_width) > 0.001 || abs($height - $want_height) > 0.001} {
+    fail "outline: die $width x $height um, frozen at $die_size"
   } else {
-    pass [format "outline %.1f x %.1f um, synthesized utilization %.1f %%" $width $height $utilization]
+    pass "outline: die $width x $height um as frozen"
   }
-  set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
-  if {abs($aspect - [setting LANE_ASPECT]) > 0.02} {
-    fail [format "outline: core aspect %.3f, LANE_ASPECT is %s" $aspect [setting LANE_ASPECT]]
-  }
+  check_frozen_pins [setting LANE_PIN_RECORD]
+}
+set utilization [expr {100.0 * $synth_area / $core_area}]
+set want [setting LANE_UTILIZATION]
+if {abs($utilization - $want) > 1.0} {
+  fail [format "outline: synthesized cells and macros fill %.1f %% of the core, LANE_UTILIZATION is %s" $utilization $want]
+} else {
+  pass [format "outline %.1f x %.1f um, synthesized utilization %.1f %%" $width $height $utilization]
+}
+set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
+if {abs($aspect - [setting LANE_ASPECT]) > 0.02} {
+  fail [format "outline: core aspect %.3f, LANE_ASPECT is %s" $aspect [setting LANE_ASPECT]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {

@@ -166,8 +166,8 @@ if {[llength $misplaced]} {
 }
 
 # SCAN CHAINS
-# Chain i runs from scan_in[i] through the top's flops to u_lane0, from each
-# lane's scan_out[i] to the next lane's scan_in[i], and from u_lane3 to
+# Chain i runs from scan_in[i] to u_lane0, from each lane's scan_out[i] to
+# the next lane's scan_in[i], and from u_lane3 through the top's flops to
 # scan_out[i]. Every flop of the top is on one chain.
 proc reaches_pin {net inst pin} {
   set pending [list $net]
@@ -208,17 +208,21 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
     fail "scan: chain $chain has no ports or lanes"
     continue
   }
-  set first_lane [dict get $lane_by_name u_lane0]
-  set lane_in [[$first_lane findITerm "scan_in\[$chain\]"] getNet]
-  set net [$port getNet]
+  if {![reaches_pin [$port getNet] [dict get $lane_by_name u_lane0] "scan_in\[$chain\]"]} {
+    fail "scan: chain $chain does not reach u_lane0 from scan_in\[$chain\]"
+  }
+  for {set lane 0} {$lane < 3} {incr lane} {
+    set from [[dict get $lane_by_name u_lane$lane] findITerm "scan_out\[$chain\]"]
+    if {![reaches_pin [$from getNet] [dict get $lane_by_name u_lane[expr {$lane + 1}]] "scan_in\[$chain\]"]} {
+      fail "scan: chain $chain does not pass from u_lane$lane to u_lane[expr {$lane + 1}]"
+    }
+  }
+  set net [[[dict get $lane_by_name u_lane3] findITerm "scan_out\[$chain\]"] getNet]
+  set out_net [$out getNet]
   set length 0
   set ended 0
-  while {1} {
-    if {[$net getName] eq [$lane_in getName]} {
-      set ended 1
-      break
-    }
-    lassign [next_on_chain $net $lane_in] kind inst inverted
+  while {$net ne "NULL"} {
+    lassign [next_on_chain $net $out_net] kind inst inverted
     if {$kind eq "end"} {
       set ended 1
       break
@@ -229,30 +233,6 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   if {!$ended} {
-    fail "scan: chain $chain does not reach u_lane0"
-  }
-  for {set lane 0} {$lane < 3} {incr lane} {
-    set from [[dict get $lane_by_name u_lane$lane] findITerm "scan_out\[$chain\]"]
-    if {![reaches_pin [$from getNet] [dict get $lane_by_name u_lane[expr {$lane + 1}]] "scan_in\[$chain\]"]} {
-      fail "scan: chain $chain does not pass from u_lane$lane to u_lane[expr {$lane + 1}]"
-    }
-  }
-  set last [[dict get $lane_by_name u_lane3] findITerm "scan_out\[$chain\]"]
-  set last_net [$last getNet]
-  set done 0
-  foreach candidate [list $last_net] {
-    set pending [list $candidate]
-    while {[llength $pending]} {
-      set pending [lassign $pending current]
-      if {[$current getName] eq [[$out getNet] getName]} { set done 1; break }
-      foreach iterm [$current getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend pending [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-    }
-  }
-  if {!$done} {
     fail "scan: chain $chain does not reach scan_out\[$chain\] from u_lane3"
   }
   lappend lengths $length
@@ -266,7 +246,7 @@ dict for {name seen} $scan_flops {
 if {[llength $unchained]} {
   fail "scan: [llength $unchained] top flops on no chain, first [lrange $unchained 0 4]"
 } else {
-  pass "scan: [setting SCAN_CHAINS] chains with $lengths top flops, then through the four lanes"
+  pass "scan: [setting SCAN_CHAINS] chains through the four lanes, then $lengths top flops"
 }
 
 # LAYERS
@@ -307,6 +287,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 pass [format "die %.1f x %.1f um, placed utilization %.1f %%" [um [$die dx]] [um [$die dy]] [expr {100.0 * $placed_area / $core_area}]]
+
+# FROZEN OUTLINE AND PINS
+lassign [setting TOP_DIE_SIZE] want_width want_height
+if {abs([um [$die dx]] - $want_width) > 0.001 || abs([um [$die dy]] - $want_height) > 0.001} {
+  fail "outline: die [um [$die dx]] x [um [$die dy]] um, frozen at [setting TOP_DIE_SIZE]"
+} else {
+  pass "outline: die as frozen"
+}
+check_frozen_pins [setting TOP_PIN_RECORD]
 
 if {[llength $failures]} {
   puts "floorplan check: [llength $failures] failures"

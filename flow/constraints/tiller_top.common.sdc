@@ -14,7 +14,11 @@ set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late 1.10 -cell_delay $memory_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's hand-off timing views are written with tiller_view set, and then
+# without a driving cell, as the lane's are.
+if {![info exists ::tiller_view] || !$::tiller_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports s_axis_*]
 set_load 10 [get_ports {m_axis_* scan_out*}]
 

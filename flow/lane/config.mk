@@ -15,11 +15,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline follows the synthesized area (flow/scripts/lane_outline.tcl).
+# The outline followed the synthesized area (flow/scripts/lane_outline.tcl)
+# until RTL freeze, at 44% of the core and an aspect of 0.5. It is frozen
+# at the size that this gave, and the pins at their record.
 export LANE_UTILIZATION ?= 44
 export LANE_ASPECT      ?= 0.5
 export LANE_CORE_MARGIN ?= 1.08
-export LANE_DIE_SIZE    ?=
+export LANE_DIE_SIZE    ?= 156.492 79.380
+export LANE_PIN_RECORD  ?= flow/lane/frozen_pins.txt
 export PRE_FLOORPLAN_TCL  = flow/scripts/lane_outline.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 # M1 carries the cells' pins and rails, so routing starts on M2.

@@ -1,4 +1,4 @@
-# LANE VIEWS
+# BLOCK VIEWS
 # One corner a session: with several corners loaded, every view would take
 # the slow corner's clock-to-output. With tiller_view set the constraints
 # leave out the driving cell, which the model would add to every arc.

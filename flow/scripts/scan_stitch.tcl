@@ -9,20 +9,19 @@
 # the first such flop and after the last, and the functional constraints can
 # bound those two links.
 #
-# With SCAN_TAIL_INSTANCE set (the top), a chain ends on that block's
-# scan_in pin instead of scan_out, and the block's own chains carry it on.
-# The band then runs east along its southern half and back west along its
-# northern half, to end next to the block's west pins.
+# With SCAN_HEAD_INSTANCE set (the top), a chain starts from that block's
+# scan_out pin instead of scan_in. The RTL carries scan_in through the
+# lanes' chains to that pin, so the stitch rewires no pin that the RTL has.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set bin [expr {round($::env(SCAN_SERPENTINE_UM) * $dbu)}]
-set tail NULL
-if {[info exists ::env(SCAN_TAIL_INSTANCE)] && $::env(SCAN_TAIL_INSTANCE) ne ""} {
-  set tail [$block findInst $::env(SCAN_TAIL_INSTANCE)]
-  if {$tail eq "NULL"} {
-    utl::error FLW 924 "scan stitch: no instance $::env(SCAN_TAIL_INSTANCE)"
+set head NULL
+if {[info exists ::env(SCAN_HEAD_INSTANCE)] && $::env(SCAN_HEAD_INSTANCE) ne ""} {
+  set head [$block findInst $::env(SCAN_HEAD_INSTANCE)]
+  if {$head eq "NULL"} {
+    utl::error FLW 924 "scan stitch: no instance $::env(SCAN_HEAD_INSTANCE)"
   }
 }
 
@@ -76,24 +75,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {round(($chain + 1) * $per_chain) - 1}]
   set band [lrange $flops $first $last]
 
-  # West to east by bins, up and down in turn inside each bin; with a tail,
-  # the northern half of the band comes back from east to west.
+  # West to east by bins, up and down in turn inside each bin.
   set keyed {}
-  set half [expr {[llength $band] / 2}]
-  set index 0
   foreach entry $band {
     lassign $entry inst x y lead
     set column [expr {$x / $bin}]
     set rank [expr {$column % 2 ? -$y : $y}]
-    set leg 1
-    if {$lead} {
-      set leg 0
-    } elseif {$tail ne "NULL" && $index >= $half} {
-      set leg 2
-      set column [expr {-$column}]
-    }
+    set leg [expr {$lead ? 0 : 1}]
     lappend keyed [list $inst [expr {$leg * 1000000 + $column}] $rank]
-    incr index
   }
   set ordered {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
@@ -107,10 +96,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # With a lead clock, the band's first flop of the other clock goes ahead
-  # of the lead flops, so that scan_in meets a flop of its own clock. The
-  # link into the lead flops then starts at a register, whose latency the
-  # crossing bound ignores. From the port, the bound had also counted the
-  # clock latency within the port's budget, 600 ps at the top.
+  # of the lead flops, so that the chain's input meets a flop of its own
+  # clock. The link into the lead flops then starts at a register, whose
+  # latency the crossing bound ignores.
   if {$lead_clock ne "" && [llength $ordered] && [clock_port [lindex $ordered 0]] eq $lead_clock} {
     set index 0
     foreach inst $ordered {
@@ -122,17 +110,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan_in feeds the first flop, each QN the next SI, and the last QN
-  # drives scan_out through a new buffer in place of the tie.
+  # scan_in, or the head block's scan_out on a net of its own, feeds the
+  # first flop, each QN the next SI, and the last QN drives scan_out through
+  # a new buffer in place of the tie or the head block's pin.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 921 "scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
   }
   set previous [$scan_in getNet]
-  if {$tail ne "NULL"} {
-    set tail_pin [$tail findITerm "scan_in\[$chain\]"]
-    $tail_pin disconnect
+  if {$head ne "NULL"} {
+    set head_pin [$head findITerm "scan_out\[$chain\]"]
+    set old_net [$head_pin getNet]
+    $head_pin disconnect
+    set previous [odb::dbNet_create $block "scan_head_$chain"]
+    $head_pin connect $previous
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+      odb::dbNet_destroy $old_net
+    }
   }
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
@@ -144,22 +139,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   lappend chain_lengths [llength $ordered]
-  if {$tail ne "NULL"} {
-    # A buffer of its own keeps the block's scan_in off the net of a
-    # functional input of the same block. Like the scan_out buffers it is
-    # dont_touch, because global placement starts by removing buffers.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_tail_buffer_$chain"]
-    set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $tail_net
-    $tail_pin connect $tail_net
-    set box [[lindex $ordered end] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    continue
-  }
 
+  # The buffers are dont_touch, because global placement starts by removing
+  # buffers.
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {

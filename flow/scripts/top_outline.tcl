@@ -30,6 +30,19 @@ set core_width [expr {round(ceil($core_width / 0.054 - 1e-6)) * 0.054}]
 set core_height [expr {round(ceil($core_height / 0.270 - 1e-6)) * 0.270}]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
+
+# FROZEN OUTLINE
+# From RTL freeze the die stays at TOP_DIE_SIZE, which must still hold the
+# columns.
+if {[info exists ::env(TOP_DIE_SIZE)] && [llength $::env(TOP_DIE_SIZE)] == 2} {
+  lassign $::env(TOP_DIE_SIZE) frozen_width frozen_height
+  if {$frozen_width < $width - 0.001 || $frozen_height < $height - 0.001} {
+    utl::error FLW 944 [format "top outline: frozen die %s is smaller than the columns, %.3f x %.3f um" \
+      $::env(TOP_DIE_SIZE) $width $height]
+  }
+  set width $frozen_width
+  set height $frozen_height
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 utl::info FLW 941 [format "top outline: die %.3f x %.3f um, core %s" $width $height $::env(CORE_AREA)]

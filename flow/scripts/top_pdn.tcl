@@ -10,7 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+
+# The FIFO register file's two clock buffers stand at the ends of the rows
+# beside its west halo. With the straps 9 um away, their rails alone
+# dropped 9 mV of VSS (run top_route_3), so one strap pair is put 1 um
+# west of that halo, and the others follow at the pitch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_pitch 10.8
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set fifo_west [expr {double([[$inst getBBox] xMin]) / $dbu - $::env(TOP_MACRO_HALO)}]
+  }
+}
+set strap_offset [expr {fmod($fifo_west - 1.0 - $core_x, $strap_pitch)}]
+set strap_offset [expr {round($strap_offset / 0.048) * 0.048}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

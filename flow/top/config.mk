@@ -18,6 +18,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 export TOP_CORE_MARGIN   ?= 2.16
+# The outline that the columns gave at RTL freeze, and the pins' record.
+export TOP_DIE_SIZE      ?= 274.806 360.450
+export TOP_PIN_RECORD    ?= flow/top/frozen_pins.txt
 export TOP_MACRO_HALO    ?= 2.0
 export TOP_LANE_CHANNEL  ?= 10.0
 export TOP_CACHE_CHANNEL ?= 4.0
@@ -51,12 +54,12 @@ export IO_PLACER_H     = M4
 export IO_PLACER_V     = M5
 
 # SCAN
-# The top's chains run through its own flops first and then on through the
-# lanes, u_lane0 to u_lane3.
+# The top's chains run through the lanes, u_lane0 to u_lane3, as the RTL
+# joins them, and then through the top's own flops.
 export SCAN_CHAINS        = 8
 export SCAN_SERPENTINE_UM = 4.0
 export SCAN_OUT_BUFFER    = BUFx2_ASAP7_75t_L
-export SCAN_TAIL_INSTANCE = u_lane0
+export SCAN_HEAD_INSTANCE = u_lane3
 export SCAN_LEAD_CLOCK    = cclk
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 32
