@@ -65,3 +65,25 @@ Power
 The block's supply straps are on M8 and M9 and must be fed from the chip's
 grid above them. The block's own static IR drop is budgeted at 1.5% at the
 top and 1.5% in each lane, 3% in all.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/tiller_top`` and ``build/handoff/tiller_lane``:
+
+============================== ==============================================
+file                           content
+============================== ==============================================
+``NAME.gds``                   the layout, the top with the lanes' layouts
+``NAME.lef``                   the abstract, with its pins and obstructions
+``NAME_SS.lib``, ``_TT``,      timing views, one corner per session, written
+``_FF``                        without a driving cell on the inputs
+``NAME.v``                     the final netlist
+``NAME.spef``                  extracted parasitics (the kit has one rule set,
+                               so one SPEF serves every corner)
+``NAME.func.sdc``,             the constraints of each mode as the tools read
+``NAME.shift.sdc``             them
+============================== ==============================================
+
+The chip sets its own driving cells and loads on the block's ports.

@@ -89,6 +89,7 @@ layout_cts_settings = LAYOUT_CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" LAYOUT_CLOCK_
 	LAYOUT_CLOCK_CLUSTER_SIZE=$($(1)_CLOCK_CLUSTER_SIZE) LAYOUT_CLOCK_CLUSTER_DIAMETER=$($(1)_CLOCK_CLUSTER_DIAMETER) \
 	LAYOUT_CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) LAYOUT_MEMORY_CELLS="$($(1)_MEMORY_CELLS)" \
 	LAYOUT_MEMORY_CLOCK_PINS="$($(1)_MEMORY_CLOCK_PINS)" LAYOUT_SCAN_ENABLE_FREE_LEVEL=$($(1)_SCAN_ENABLE_FREE_LEVEL) \
+	LAYOUT_SCAN_ENABLE_REPAIR=$($(1)_SCAN_ENABLE_REPAIR) \
 	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
 layout_grt_settings = LAYOUT_ROUTE_ADJUSTMENT=$($(1)_ROUTE_ADJUSTMENT) \
 	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
@@ -144,9 +145,11 @@ LANE_FINAL_DEF := $(LANE_BUILD)/tiller_lane.final.def
 LANE_GDS := $(LANE_BUILD)/tiller_lane.gds
 lane-final: $(LANE_GDS) lane-timing
 
+# The final DEF is copied only when its content changed, so that a stage run
+# again with the same result streams no new GDS.
 $(LANE_FINAL_DEF): $(LANE_FINAL_DB)
-	cp $(LANE_BUILD)/stages/6_final.def $(LANE_RESULTS)/6_final.def
-	cp $(LANE_BUILD)/stages/6_final.def $@
+	cmp -s $(LANE_BUILD)/stages/6_final.def $@ || { cp $(LANE_BUILD)/stages/6_final.def $(LANE_RESULTS)/6_final.def && \
+	  cp $(LANE_BUILD)/stages/6_final.def $@; }
 
 $(LANE_GDS): $(LANE_FINAL_DEF)
 	rm -f $(LANE_RESULTS)/6_final.gds
@@ -352,8 +355,8 @@ TOP_GDS := $(TOP_BUILD)/tiller_top.gds
 top-final: $(TOP_GDS) top-timing
 
 $(TOP_FINAL_DEF): $(TOP_FINAL_DB)
-	cp $(TOP_BUILD)/stages/6_final.def $(TOP_RESULTS)/6_final.def
-	cp $(TOP_BUILD)/stages/6_final.def $@
+	cmp -s $(TOP_BUILD)/stages/6_final.def $@ || { cp $(TOP_BUILD)/stages/6_final.def $(TOP_RESULTS)/6_final.def && \
+	  cp $(TOP_BUILD)/stages/6_final.def $@; }
 
 $(TOP_GDS): $(TOP_FINAL_DEF) $(LANE_GDS)
 	rm -f $(TOP_RESULTS)/6_final.gds

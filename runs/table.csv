@@ -20,3 +20,4 @@ lane_route_4,tiller_lane (ready RTL),6 final and GDS (SIGNOFF PASS),clk,57.1 (si
 top_route_1,tiller_top (ready RTL),5_1 global route (stopped: congestion),clk,-182.4 (flow at the tree),-608.4,5.3 (flow FF at the tree),not recorded,not routed,not recorded,not recorded,274.8 x 360.5
 top_route_2,tiller_top (ready RTL),6 final and GDS (not signed off),clk,2.6 (flow SS),0.0,6.1 (flow FF),0.0958,0 (router),68774 (design area),71,274.8 x 360.4
 top_route_3,tiller_top (ready RTL),6 final and GDS (not signed off),clk,2.0 (flow SS),0.0,2.1 (flow FF),0.0961,0 (router),68887 (design area),72,274.8 x 360.4
+lane_route_5,tiller_lane (frozen outline),6 final and GDS (SIGNOFF PASS),clk,57.1 (sign-off SS),0.0,5.4 (sign-off FF),0.0977,0 (router and drc),5679.7,52.0,156.5 x 79.4

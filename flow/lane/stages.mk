@@ -16,6 +16,10 @@ LANE_MEMORY_CLOCK_PINS  ?= rclk wclk
 # leaves (level 0) stay as the tree script built them.
 LANE_SCAN_ENABLE_FREE_LEVEL ?= 1
 
+# The lane's scan enable nets meet their slew limit as the tree script
+# builds them (run lane_route_5).
+LANE_SCAN_ENABLE_REPAIR ?= 0
+
 # REPAIR
 # Margins in ps at both corners, kept at the tree and at global routing for
 # what the detailed routes add.

@@ -11,8 +11,10 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ROUTED TIMING
 # One session a mode, with that mode's constraints. Endpoints under the
-# margins, at either corner, are mended on the routed database. Without
-# any, the database passes unchanged.
+# margins, at either corner, and pins over their slew or capacitance limit
+# are mended on the routed database. Without any, the database passes
+# unchanged. The scan enable nets are constant in mode func, so only mode
+# shift sees their slew.
 set mode $::env(LAYOUT_MODE)
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing eco_${mode}_before $::env(LAYOUT_REPORTS)/eco_$mode.before.timing
@@ -23,11 +25,17 @@ set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_margin]]
 utl::info FLW 960 "routed eco, mode $mode: $setup_misses setup and $hold_misses hold endpoints under the margins"
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 961 "routed eco, mode $mode: $electrical_misses pins over their slew or capacitance limit"
 
 # ECO
-if {$setup_misses || $hold_misses} {
+set eco [expr {$setup_misses || $hold_misses || $electrical_misses}]
+if {$eco} {
   remove_fillers
   global_route -start_incremental
+  if {$electrical_misses} {
+    repair_design
+  }
   if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -46,7 +54,9 @@ if {$setup_misses || $hold_misses} {
 write_db $::env(LAYOUT_OUT)
 write_def $::env(LAYOUT_DEF)
 
-if {$setup_misses || $hold_misses} {
+if {$eco} {
   extract_parasitics -for_timing -ext_model_file $rules
+  utl::info FLW 962 [format "routed eco, mode %s: %d pins over their slew or capacitance limit after it" $mode \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 report_stage_timing eco_${mode}_after $::env(LAYOUT_REPORTS)/eco_$mode.after.timing

@@ -17,6 +17,10 @@ TOP_MEMORY_CLOCK_PINS ?= clk rclk wclk
 # top_route_2).
 TOP_SCAN_ENABLE_FREE_LEVEL ?= 0
 
+# The top's scan enable nets are repaired for slew in mode shift at the
+# tree stage (run top_route_4).
+TOP_SCAN_ENABLE_REPAIR ?= 1
+
 # REPAIR
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN  ?= 5
