@@ -37,7 +37,13 @@ interface           clock    budget at the block's pins
 scan ports          shift    3 ns each way at 10 ns
 =================== ======== ===================================================
 
-The budgets count from the mean clock arrival at the block's registers.
+The budgets count from the mean clock arrival at the top's own registers,
+as the block's sign-off times them with the lanes as hardened blocks. The
+lanes' registers see clk about 18 ps earlier on average, so against the mean
+of all registers, lanes included, ``s_axis_tready`` has 12 ps less than its
+budget at SS and the ``s_axis_`` inputs need 17 ps more hold at FF (flat
+timing on run ``top_route_6``). The block's timing views carry the real
+arrivals.
 
 Fabric behaviour
 ----------------

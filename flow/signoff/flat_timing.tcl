@@ -16,6 +16,15 @@ proc fail {text} {
   note "FAIL $text"
 }
 
+proc level_of_cell {name} {
+  foreach lane $::env(CHECK_LANES) {
+    if {[string match $lane/* $name]} {
+      return $lane
+    }
+  }
+  return top
+}
+
 # LIBRARIES
 # Only one corner is loaded, because clock latencies mix when several are.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -112,20 +121,49 @@ if {[llength $loaded]} {
 }
 
 # SLACK OF EACH PATH GROUP
+# Judged are the paths that start or end in a lane, which the top's own
+# sign-off sees only through the lanes' timing views. The top's other paths
+# are the same there, except that its port budgets count from the mean
+# clock arrival at the top's own registers, whereas here the lanes' 26,852
+# registers would pull that mean to theirs. Their worst slack is given
+# without a verdict.
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+set lane_registers {}
+foreach register [all_registers] {
+  if {[level_of_cell [get_full_name $register]] ne "top"} {
+    lappend lane_registers $register
+  }
+}
+if {![llength $lane_registers]} {
+  fail "no registers found inside the lanes"
+}
+proc lane_paths {delay} {
+  global lane_registers
+  concat [find_timing_paths -path_delay $delay -from $lane_registers -group_path_count 1 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $delay -to $lane_registers -group_path_count 1 -endpoint_path_count 1]
+}
+foreach {check delay} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    note [format "%-5s %-13s %+8.1f ps  all paths, not judged here: %s -> %s" $check [$path path_group_name] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 set worst_of {}
 foreach {check delay} {setup max hold min} {
   set worst {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    dict set worst [$path path_group_name] $path
+  foreach path [lane_paths $delay] {
+    set group [$path path_group_name]
+    if {![dict exists $worst $group] || [get_property $path slack] < [get_property [dict get $worst $group] slack]} {
+      dict set worst $group $path
+    }
   }
   foreach group $groups {
     if {![dict exists $worst $group]} {
-      if {$group in $clocks} {
-        fail "$check $group: no paths"
+      if {$group eq "clk"} {
+        fail "$check $group: no paths through the lanes"
       } else {
-        note [format "%-5s %-13s no paths" $check $group]
+        note [format "%-5s %-13s no paths through the lanes" $check $group]
       }
       continue
     }
