@@ -78,7 +78,8 @@
       "+test=pinfill +seed=8",
       "+test=race +seed=9",
       "+test=flush_root +seed=10",
-      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=config_pair +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

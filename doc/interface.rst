@@ -126,6 +126,11 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
 - An update's old leaf digest is the last beat of its packet.
 - Configuration and command packets may be sent at any time, between the
   packets of other slots.
+- A configuration that follows another configuration is sent only after
+  every packet of the jobs sent before that earlier configuration. The block
+  parks one root digest at a time and holds the later configuration's root
+  beat, with ``s_axis_tready`` low, until the earlier configuration has
+  completed.
 - A job in the same level-8 subtree as an earlier update is sent only after
   that update's verdict.
 

@@ -302,6 +302,8 @@ module tiller_dispatch
   logic        command_go;
   logic        root_go;
   logic [LANES-1:0] root_lane;
+  logic        message_valid;                // admission or command register
+  logic        message_command;
 
   logic [SLOTS-1:0] entry_empty;
   logic [SLOTS-1:0] entry_half_full;
@@ -358,7 +360,10 @@ module tiller_dispatch
   assign command_go = beat_valid & beat_command & ~fifo_ready & message_free;
 
   // The root leaves as a pass of job_data on the first quiet lane, in a
-  // cycle without a request, so that only one result is placed a cycle.
+  // cycle without a request, so that only one result is placed a cycle. It
+  // waits until the controller has queued its configuration, because the
+  // controller parks one root only, and a second configuration is queued
+  // once the first has taken its root.
   always_comb begin
     root_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
@@ -369,7 +374,8 @@ module tiller_dispatch
     end
   end
 
-  assign root_go = beat_valid & beat_root & ~request_valid & near_clear & |lane_quiet;
+  assign root_go = beat_valid & beat_root & ~request_valid & near_clear & |lane_quiet &
+                   ~(message_valid & message_command) & command_ready;
 
   assign beat_ready = header_start | header_wait | block_go | fetch_stage | fetch_skip |
                       left_go | hold_go | slot_drop | command_go | root_go;
@@ -549,8 +555,6 @@ module tiller_dispatch
 
   // ADMISSION AND COMMAND REGISTER
   // One register for both keeps commands in order with the admissions.
-  logic        message_valid;
-  logic        message_command;
   logic [4:0]  message_slot;
   logic [1:0]  message_kind;
   logic [11:0] message_index;

@@ -65,6 +65,7 @@ module tiller_top_tb;
   localparam int FETCH_LATE = 0;                  // after the job's data packet
   localparam int FETCH_EARLY = 1;                 // right after admission
   localparam int FETCH_MID = 2;                   // between block chunks
+  localparam int FETCH_OWED = 3;                  // after the release, behind the next job's header
 
 
   typedef struct packed {
@@ -106,6 +107,7 @@ module tiller_top_tb;
   int          next_slot;
   int          auto_slots;
   int          slot_order [SLOTS];                // consecutive entries are on different lanes
+  int          owed_fetches [SLOTS][$];           // sent jobs whose node fetch is held back
 
   // INGRESS STATE
   beat_t       unit_beats [$];
@@ -392,6 +394,7 @@ module tiller_top_tb;
       if (!jobs[job.fetch_after_verdict[i]].verdict_seen) return 0;
     end
     case (job.fetch_policy)
+      FETCH_OWED: return 0;
       FETCH_EARLY: return 1;
       FETCH_MID: return job.beats_sent >= job.fetch_beat;
       default: return job.beats_sent == 128 && (job.kind == KIND_VERIFY || job.tail_sent);
@@ -429,9 +432,31 @@ module tiller_top_tb;
     if (job.kind == KIND_DISCARD) settle(job);
   endfunction
 
+  // Owed node fetches go out in job order, after the jobs have been released
+  // and the slot holds a job that waits for a node fetch of its own.
+  function automatic bit emit_owed_fetch(int slot);
+    tiller_job current;
+    tiller_job job;
+    int queue [$];
+    if (owed_fetches[slot].size() == 0 || slot_current[slot] < 0) return 0;
+    current = jobs[slot_current[slot]];
+    if (current.id < owed_fetches[slot][0] || current.kind == KIND_PIN_FILL) return 0;
+    if (current.fetch_policy == FETCH_OWED || current.fetch_sent) return 0;
+    queue = owed_fetches[slot];
+    job = jobs[queue.pop_front()];
+    owed_fetches[slot] = queue;
+    for (int beat = 0; beat < job.depth - 8; beat++) begin
+      push_beat(job.siblings[beat], slot, PKT_NODE_FETCH, beat == job.depth - 9, job.id, ROLE_FETCH);
+    end
+    job.fetch_sent = 1;
+    return 1;
+  endfunction
+
   function automatic bit emit_slot(int slot);
     tiller_job job;
     bit busy;
+    int queue [$];
+    if (emit_owed_fetch(slot)) return 1;
     if (slot_head[slot] >= slot_queue[slot].size()) return 0;
     job = jobs[slot_queue[slot][slot_head[slot]]];
     busy = slot_current[slot] >= 0;
@@ -476,8 +501,16 @@ module tiller_top_tb;
     end
 
     if (job.kind == KIND_PIN_FILL) job.sent = job.tail_sent;
-    else job.sent = job.beats_sent == 128 && job.fetch_sent && (job.kind == KIND_VERIFY || job.tail_sent);
-    if (job.sent) slot_head[slot]++;
+    else job.sent = job.beats_sent == 128 && (job.fetch_sent || job.fetch_policy == FETCH_OWED)
+                    && (job.kind == KIND_VERIFY || job.tail_sent);
+    if (job.sent) begin
+      slot_head[slot]++;
+      if (job.fetch_policy == FETCH_OWED) begin
+        queue = owed_fetches[slot];
+        queue.push_back(job.id);
+        owed_fetches[slot] = queue;
+      end
+    end
     return 1;
   endfunction
 
@@ -924,6 +957,7 @@ module tiller_top_tb;
     crst_history = {crst_history[3:0], !crst_n};
     if (monitor_armed) begin
       if ((&crst_history) && m_axis_tvalid) fail("m_axis_tvalid is high while crst_n is low");
+      if (!m_axis_tvalid && m_axis_tlast !== 1'b0) fail("m_axis_tlast is not low while m_axis_tvalid is low");
       if (last_valid && !last_ready && crst_history == 0) begin
         if (!m_axis_tvalid) fail("m_axis_tvalid fell before its word was taken");
         else if (m_axis_tdata != last_data || m_axis_tuser != last_user || m_axis_tlast != last_tlast) begin
@@ -971,6 +1005,7 @@ module tiller_top_tb;
     foreach (slot_queue[slot]) begin
       slot_head[slot] = slot_queue[slot].size();
       slot_current[slot] = -1;
+      owed_fetches[slot].delete();
     end
     control_head = controls.size();
     unit_beats.delete();
@@ -1912,11 +1947,16 @@ module tiller_top_tb;
     end
   endtask
 
-  // FLUSH_ROOT: flushes and configurations against updates that continue after their verdict
+  // FLUSH_ROOT: flushes and configurations against updates that continue after their verdict,
+  // then node fetches that come after their jobs' release
   task automatic test_flush_root();
     tiller_tree tree;
     tiller_tree second;
+    tiller_tree third;
     int leaves [$];
+    int hits [$];
+    int colds [$];
+    int id;
     int first_update;
     int third_update;
     int second_update;
@@ -1970,6 +2010,65 @@ module tiller_top_tb;
     void'(flush());
     plan(update(7, leaves[0]), EXPECT_PASS);
     void'(flush());
+    wait_quiet();
+    check_plan();
+
+    // Each slot runs two verifies that hit at level 9 and are released before
+    // their node fetches, then a cold verify. Both late fetches come after the
+    // cold verify's header, so it must drop them and take its own.
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      hits.push_back(40 * slot + 1);                // level-9 pairs in sets 20 * slot mod 128
+      colds.push_back(40 * slot + 21);              // and 10 sets further on
+    end
+    third = new(9, 64'(seed) * 59 + 5, {hits, colds});
+    void'(configure(third));
+    pin_fill_paths({hits, colds});
+    for (int slot = 0; slot < SLOTS; slot++) plan(verify(slot, hits[slot]), EXPECT_PASS);
+    wait_quiet();
+    check_plan();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int k = 0; k < 2; k++) begin
+        id = verify(slot, hits[slot]);
+        jobs[id].fetch_policy = FETCH_OWED;
+        plan(id, EXPECT_PASS);
+      end
+      plan(verify(slot, colds[slot]), EXPECT_PASS);
+    end
+    wait_quiet();
+    check_plan();
+  endtask
+
+  // CONFIG_PAIR: configurations back to back while the first waits for a slow verify
+  // The second configuration comes once the verify's node fetch has been
+  // sent, as the fabric rules ask, but while the first still waits for the
+  // verify. Its root digest must not replace the one that the first
+  // configuration has parked.
+  task automatic test_config_pair();
+    tiller_tree tree;
+    tiller_tree second;
+    tiller_tree third;
+    int leaves [$];
+    int long_verify;
+    int third_config;
+
+    leaves = '{5, 130, 260, 390};
+    tree = new(9, 64'(seed) * 61 + 1, leaves);
+    start_up();
+    void'(configure(tree));
+    pin_fill_paths(leaves);
+    wait_quiet();
+
+    long_verify = verify(6, leaves[3]);
+    jobs[long_verify].fetch_delay = 6000;
+    plan(long_verify, EXPECT_PASS);
+    second = new(9, 64'(seed) * 61 + 2, leaves);
+    void'(configure(second));
+    third = new(10, 64'(seed) * 61 + 3, leaves);
+    third_config = configure(third);
+    jobs[third_config].start_after = long_verify;
+    jobs[third_config].start_offset = 6050;
+    pin_fill_paths(leaves);
+    plan(verify(4, leaves[2]), EXPECT_PASS);
     wait_quiet();
     check_plan();
   endtask
@@ -2124,6 +2223,7 @@ module tiller_top_tb;
       "race": test_race();
       "flush_root": test_flush_root();
       "random": test_random();
+      "config_pair": test_config_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done at cycle %0d: %0d beats in, %0d messages out", test_name, cycle, beats_taken, messages_taken);
