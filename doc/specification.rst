@@ -243,9 +243,10 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL of the base revision is frozen as it stands in commit ``295cccd``
-("Egress: m_axis_tlast low whenever m_axis_tvalid is low"). From here on an RTL change needs a
-reason from a report, a review or a failing test, and the runs that show it.
+The RTL of the base revision is frozen as it stands in commit ``92b1dd6``
+("Hold a configuration's root until the controller has queued it"). From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and the runs that show it.
 
 We derived each outline from the synthesized base netlist and froze it with
 its pins:
@@ -271,8 +272,9 @@ top      274.806 x 360.450 um   99,054 um2   its columns: west region
 - The flow holds the outlines at ``LANE_DIE_SIZE`` and ``TOP_DIE_SIZE``.
   The pins of both levels are recorded in ``flow/lane/frozen_pins.txt`` and
   ``flow/top/frozen_pins.txt`` (written by ``make lane-pin-record`` and
-  ``make top-pin-record`` from the placed blocks), and the floorplan checks
-  fail on any pin that differs from its record.
+  ``make top-pin-record`` from the placed blocks of the frozen RTL). The
+  pin scripts place every pin from its record, and the floorplan checks
+  fail on any pin that differs from it.
 
 Budgets
 -------

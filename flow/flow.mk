@@ -18,8 +18,9 @@ LANE_RESULTS := $(LANE_LAYOUT)/results/asap7/tiller_lane/base
 LANE_PLACED_DB := $(LANE_RESULTS)/3_6_place_repair_timing.odb
 LANE_PLACED_DEF := $(LANE_BUILD)/tiller_lane.placed.def
 LANE_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_6_place_repair_timing
-LANE_FLOW_SCRIPTS := flow/lane/config.mk $(addprefix flow/scripts/,lane_outline.tcl scan_swap.tcl lane_macros.tcl \
-	lane_regions.tcl lane_pdn.tcl check_supply.tcl lane_pins.tcl scan_stitch.tcl scan_enable_tree.tcl write_stage_def.tcl)
+LANE_FLOW_SCRIPTS := flow/lane/config.mk $(wildcard flow/lane/frozen_pins.txt) $(addprefix flow/scripts/,lane_outline.tcl scan_swap.tcl \
+	lane_macros.tcl lane_regions.tcl lane_pdn.tcl check_supply.tcl lane_pins.tcl frozen_pins.tcl scan_stitch.tcl \
+	scan_enable_tree.tcl write_stage_def.tcl)
 
 .PHONY: lane-synth lane-place lane-early lane-eqcheck lane-floorplan-check lane-image
 
@@ -237,8 +238,9 @@ lane-frozen-pins-fails: $(LANE_PLACED_DEF)
 	grep -E '^FAIL: frozen pins: 1 differ, first .*rst_n' $(LANE_BUILD)/bad/moved_pin.log
 
 # FROZEN PIN RECORDS
-# Written once at RTL freeze from the placed blocks and committed; the
-# floorplan checks hold every later layout to them.
+# Written once at RTL freeze from the placed blocks, with the record removed
+# first, and committed. From then on the pin scripts place every pin from
+# its record, and the floorplan checks hold every layout to it.
 .PHONY: lane-pin-record top-pin-record
 lane-pin-record: $(LANE_PLACED_DEF)
 	CHECK_DEF=$(LANE_PLACED_DEF) PIN_RECORD=flow/lane/frozen_pins.txt CHECK_CONFIG=flow/lane/config.mk \
@@ -284,8 +286,9 @@ TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/tiller_top/base
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_PLACED_DEF := $(TOP_BUILD)/tiller_top.placed.def
 TOP_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_6_place_repair_timing
-TOP_FLOW_SCRIPTS := flow/top/config.mk $(addprefix flow/scripts/,top_outline.tcl scan_swap.tcl top_macros.tcl \
-	top_regions.tcl top_pdn.tcl check_supply.tcl top_pins.tcl scan_stitch.tcl scan_enable_tree.tcl write_stage_def.tcl)
+TOP_FLOW_SCRIPTS := flow/top/config.mk $(wildcard flow/top/frozen_pins.txt) $(addprefix flow/scripts/,top_outline.tcl scan_swap.tcl \
+	top_macros.tcl top_regions.tcl top_pdn.tcl check_supply.tcl top_pins.tcl frozen_pins.tcl scan_stitch.tcl \
+	scan_enable_tree.tcl write_stage_def.tcl)
 
 .PHONY: top-synth top-place top-early top-floorplan-check
 
