@@ -20,6 +20,9 @@ LANE_SCAN_ENABLE_FREE_LEVEL ?= 1
 # builds them (run lane_route_5).
 LANE_SCAN_ENABLE_REPAIR ?= 0
 
+# Slew and capacitance are repaired to the limits themselves.
+LANE_SLEW_MARGIN ?= 0
+
 # REPAIR
 # Margins in ps at both corners, kept at the tree and at global routing for
 # what the detailed routes add.

@@ -157,12 +157,13 @@ report_clock_latency > $::env(LAYOUT_REPORTS)/4_0_tree.latency
 # without slew, so with LAYOUT_SCAN_ENABLE_REPAIR set their slew is repaired
 # first with the case lifted. At the top, 72 SE pins of the west region had
 # 0.37 ns against 0.32 in mode shift (run top_route_4).
+set margin $::env(LAYOUT_SLEW_MARGIN)
 if {$::env(LAYOUT_SCAN_ENABLE_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports scan_en]
 }
-repair_design
+repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin $::env(LAYOUT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(LAYOUT_HOLD_MARGIN)
 detailed_placement

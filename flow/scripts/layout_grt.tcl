@@ -16,7 +16,16 @@ estimate_parasitics -global_routing
 report_stage_timing 5_0_grt $::env(LAYOUT_REPORTS)/5_0_grt.timing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# The scan enable nets again with the case lifted, as at the tree stage, and
+# every net with LAYOUT_SLEW_MARGIN percent of slew and capacitance kept in
+# hand for what the detailed routes add.
+set margin $::env(LAYOUT_SLEW_MARGIN)
+if {$::env(LAYOUT_SCAN_ENABLE_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin $::env(LAYOUT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(LAYOUT_HOLD_MARGIN)
 global_route -start_incremental

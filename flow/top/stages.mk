@@ -21,6 +21,12 @@ TOP_SCAN_ENABLE_FREE_LEVEL ?= 0
 # tree stage (run top_route_4).
 TOP_SCAN_ENABLE_REPAIR ?= 1
 
+# Repair keeps 20% of slew and capacitance in hand. After detailed routing,
+# nets over the node-cache column, where no row takes a repeater, were up to
+# 92 ps over the slew limit of 320 ps, and a leaf of the scan enable tree
+# 80 um tall 41 ps over it (run top_route_7).
+TOP_SLEW_MARGIN ?= 20
+
 # REPAIR
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN  ?= 5
