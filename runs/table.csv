@@ -21,3 +21,9 @@ top_route_1,tiller_top (ready RTL),5_1 global route (stopped: congestion),clk,-1
 top_route_2,tiller_top (ready RTL),6 final and GDS (not signed off),clk,2.6 (flow SS),0.0,6.1 (flow FF),0.0958,0 (router),68774 (design area),71,274.8 x 360.4
 top_route_3,tiller_top (ready RTL),6 final and GDS (not signed off),clk,2.0 (flow SS),0.0,2.1 (flow FF),0.0961,0 (router),68887 (design area),72,274.8 x 360.4
 lane_route_5,tiller_lane (frozen outline),6 final and GDS (SIGNOFF PASS),clk,57.1 (sign-off SS),0.0,5.4 (sign-off FF),0.0977,0 (router and drc),5679.7,52.0,156.5 x 79.4
+lane_route_6,tiller_lane (frozen outline and pins),6 final and GDS (SIGNOFF PASS),clk,57.1 (sign-off SS),0.0,5.4 (sign-off FF),0.0977,0 (router and drc),5679.7,52.0,156.5 x 79.4
+top_route_4,tiller_top (scan from u_lane3 and FIFO straps),6 final and GDS (partial sign-off: electrical fails),clk,16.0 (sign-off SS),0.0,5.2 (sign-off FF),not recorded,0 (router),6910.4,71.6,274.8 x 360.5
+top_route_5,tiller_top (RTL 295cccd),6 final and GDS (stopped: ECO left 4 slew misses),clk,0.1 (flow SS),0.0,6.4 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_6,tiller_top (scan enable repaired at the tree),6 final and GDS (sign-off stopped at 45 min: all finished checks pass),clk,2.0 (flow SS),0.0,6.8 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_7,tiller_top (RTL 92b1dd6 and frozen pins),6 final and GDS (stopped: 11 slew misses),clk,0.7 (flow SS),0.0,5.7 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_9,tiller_top (M8 and M9 straps at 10 um; experiment),6 final and GDS (ir only: FAIL 2.35%; not adopted),clk,8.0 (flow SS),0.0,6.2 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
