@@ -27,3 +27,4 @@ top_route_5,tiller_top (RTL 295cccd),6 final and GDS (stopped: ECO left 4 slew m
 top_route_6,tiller_top (scan enable repaired at the tree),6 final and GDS (sign-off stopped at 45 min: all finished checks pass),clk,2.0 (flow SS),0.0,6.8 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_7,tiller_top (RTL 92b1dd6 and frozen pins),6 final and GDS (stopped: 11 slew misses),clk,0.7 (flow SS),0.0,5.7 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_9,tiller_top (M8 and M9 straps at 10 um; experiment),6 final and GDS (ir only: FAIL 2.35%; not adopted),clk,8.0 (flow SS),0.0,6.2 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_8,tiller_top (frozen RTL and pins),6 final and GDS (sign-off FAIL: ir drc mutants),clk,62.3 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,18028 (drc; router 0),6556.7,71.2,274.8 x 360.5
