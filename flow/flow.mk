@@ -231,7 +231,7 @@ lane-floorplan-check-fails: $(LANE_PLACED_DEF)
 # The frozen pin check on a lane whose rst_n pin has moved one row north.
 lane-frozen-pins-fails: $(LANE_PLACED_DEF)
 	mkdir -p $(LANE_BUILD)/bad
-	awk '/^    - rst_n \+ NET/ { pin = 1 } pin && /\+ PLACED/ { match($$0, /\( [0-9]+ [0-9]+ \)/); \
+	awk '/^    - rst_n \+ NET/ { pin = 1 } pin && /\+ (PLACED|FIXED)/ { match($$0, /\( [0-9]+ [0-9]+ \)/); \
 	  split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 270 " )"); pin = 0 } \
 	  { print }' $(LANE_PLACED_DEF) > $(LANE_BUILD)/bad/moved_pin.def
 	if CHECK_DEF=$(LANE_BUILD)/bad/moved_pin.def $(LANE_FLOORPLAN_CHECK) > $(LANE_BUILD)/bad/moved_pin.log 2>&1; then \
