@@ -23,13 +23,11 @@ model-tools:
 
 # FUNCTION CHECKS
 # The testbenches, their coverage of the RTL and the mutants of each level,
-# judged by the sign-off command. Four threads leave each mutant's analysis
-# a core of its own: one of the top's needs about 28 s of its 54 s limit on
-# an idle core, and ran out of it on a loaded machine (run top_route_8).
+# judged by the sign-off command.
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(TOOL_THREADS) --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 # CONTINUOUS INTEGRATION
 # Function checks, the lane through global placement, equivalence of that

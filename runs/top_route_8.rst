@@ -82,11 +82,12 @@ Causes and next steps:
 - Mutants: the same four survivors as in every run (9, 23, 27 and 31, which
   change nothing at the ports) and mutant 29, an age-matrix bit of in-flight
   entries 5 and 26. The dispatcher admits into entries 0 to 11 only, so
-  mutant 29 is set aside when its analysis finishes in time (26 of 30 in a
-  function-check run on 3 threads, where it took 27.8 s of CPU against a
-  limit of 54 s), and survives when the machine is loaded (25 of 30 here,
-  beside the DRC windows, and in one CI trial beside this run). CI's
-  function checks now run on 4 threads.
+  mutant 29 was set aside once, on the RTL before ``92b1dd6``, where its
+  analysis took 27.8 s of CPU against a limit of 54 s (26 of 30). On the
+  frozen RTL the analysis ran out of its limit in every run, here and in
+  two clean-clone CI trials, one of them on an otherwise idle machine, so
+  the top stands at 25 of 30, one under the bar. The miss is listed in
+  ``signoff/pending``.
 
 Our checks across the levels on this top and lane_route_6 are in
 ``flow/signoff/README.rst``: flat timing, SLVT share, utilization, channels,
