@@ -238,7 +238,11 @@ Floorplan
   ``clk`` and ``s_axis_`` are on the west edge, ``cclk`` and ``m_axis_`` on
   the east edge. The sibling bus runs east-west on M6 over the lanes, with
   repeaters only in the west and east regions. Channels carry wires only.
-  The supply is on M8 and M9, strapped to each lane's M5 pins.
+  The supply is on M8 and M9, strapped to each lane's M5 pins. An M8 pair
+  (VSS below, VDD above) passes over the middle of every lane, at a quarter
+  of the lane pitch, and the M9 straps stand at 10 um. The M5 straps of both
+  levels are 0.312 um wide, so that the via stacks, which the deck limits
+  to seven rows of cuts, have four columns.
 
 RTL freeze
 ----------

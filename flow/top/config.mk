@@ -46,7 +46,9 @@ export POST_MACRO_PLACE_TCL = flow/scripts/top_regions.tcl
 # POWER
 export PDN_TCL         = flow/scripts/top_pdn.tcl
 export POST_PDN_TCL    = flow/scripts/check_supply.tcl
-export TOP_STRAP_PITCH ?= 20.0
+# M9 straps carry no signal below them, so they stand at 10 um to keep the
+# M8 straps' runs to the lanes short.
+export TOP_STRAP_PITCH ?= 10.0
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
