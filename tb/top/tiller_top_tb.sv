@@ -1282,6 +1282,71 @@ module tiller_top_tb;
     return ((1 << depth) + leaf) >> (depth - level + 1);
   endfunction
 
+  // Every two slots meet once on one pair: a verify, then an update of the
+  // leaf beside it. Each round pairs slot SLOTS - 1 with slot r and mirrors the
+  // others about r, so eleven rounds meet every two slots. The lower slot is
+  // admitted first in every other meeting, and order 1 swaps the two slots of
+  // each meeting. The verify's node fetch is held back until well after the
+  // update is ready to write the pair.
+  task automatic meet_slots(int order);
+    tiller_tree tree;
+    int meeting_leaf [$];
+    int leaves [$];
+    int verifies [$];
+    int updates [$];
+    int one;
+    int other;
+    int first;
+    int id;
+    longint low;
+    longint high;
+
+    clear_choices();
+    for (int n = 0; n < SLOTS * (SLOTS - 1) / 2; n++) meeting_leaf.push_back(find_leaf(9, 7 * n, 1, -1) & ~1);
+    foreach (meeting_leaf[n]) begin
+      leaves.push_back(meeting_leaf[n]);
+      leaves.push_back(meeting_leaf[n] ^ 1);
+    end
+    tree = new(9, 64'(seed) * 67 + 5, leaves);
+    void'(configure(tree));
+    pin_fill_paths(leaves);
+    wait_quiet(20);
+    for (int round = 0; round < SLOTS - 1; round++) begin
+      for (int k = 0; k < SLOTS / 2; k++) begin
+        one = k == 0 ? SLOTS - 1 : (round + k) % (SLOTS - 1);
+        other = k == 0 ? round : (round + SLOTS - 1 - k) % (SLOTS - 1);
+        first = (one < other) == ((round + k + order) % 2 == 0) ? one : other;
+        id = verify(first, meeting_leaf[round * SLOTS / 2 + k]);
+        jobs[id].fetch_delay = 5000;
+        plan(id, EXPECT_PASS);
+        verifies.push_back(id);
+        id = update(one + other - first, meeting_leaf[round * SLOTS / 2 + k] ^ 1);
+        jobs[id].start_after = verifies[$];
+        jobs[id].start_offset = 16 * k;
+        plan(id, EXPECT_PASS);
+        updates.push_back(id);
+      end
+      wait_quiet(20);
+      check_plan();
+    end
+    void'(flush());
+    wait_quiet();
+
+    // An update that writes long after its verify's verdict was never held by it.
+    low = cycle_limit;
+    high = 0;
+    foreach (verifies[i]) begin
+      longint gap;
+      gap = jobs[updates[i]].verdict_cycle - jobs[verifies[i]].verdict_cycle;
+      if (gap < low) low = gap;
+      if (gap > high) high = gap;
+      if (gap > 200) fail($sformatf("test: %s came to its write after %s had finished", jobs[updates[i]].name(),
+                                    jobs[verifies[i]].name()));
+    end
+    $display("%0d slot meetings in order %0d: update verdict %0d to %0d cycles after the verify verdict", verifies.size(),
+             order, low, high);
+  endtask
+
   // WORKLOAD: warm cache at D = 9, every slot busy
   task automatic test_workload(bit mixed);
     int leaves [$];
@@ -1834,7 +1899,8 @@ module tiller_top_tb;
     check_plan();
   endtask
 
-  // RACE: verify then update in one subtree at many offsets, interleaved updates, a forged verify's lines
+  // RACE: verify then update in one subtree at many offsets, interleaved updates, a forged verify's lines,
+  // every two slots in a verify and update meeting
   task automatic test_race();
     tiller_tree tree;
     int per_batch;
@@ -1945,6 +2011,7 @@ module tiller_top_tb;
                jobs[verifies[i]].verdict_cycle - jobs[verifies[i]].header_cycle,
                jobs[updates[i]].verdict_cycle - jobs[verifies[i]].header_cycle);
     end
+    meet_slots(0);
   endtask
 
   // FLUSH_ROOT: flushes and configurations against updates that continue after their verdict,
@@ -2038,11 +2105,14 @@ module tiller_top_tb;
     check_plan();
   endtask
 
-  // CONFIG_PAIR: configurations back to back while the first waits for a slow verify
+  // CONFIG_PAIR: configurations back to back while the first waits for a slow verify,
+  // then the slot meetings in their other order
   // The second configuration comes once the verify's node fetch has been
   // sent, as the fabric rules ask, but while the first still waits for the
   // verify. Its root digest must not replace the one that the first
-  // configuration has parked.
+  // configuration has parked. The meetings' second order runs here, since
+  // both orders in the race run would make it more than twice as long as any
+  // other run.
   task automatic test_config_pair();
     tiller_tree tree;
     tiller_tree second;
@@ -2071,6 +2141,7 @@ module tiller_top_tb;
     plan(verify(4, leaves[2]), EXPECT_PASS);
     wait_quiet();
     check_plan();
+    meet_slots(1);
   endtask
 
   // RANDOM: random traffic from a random start, with a new root in mid-traffic
