@@ -190,7 +190,7 @@ def trace_module(name, modules, outputs, blocks):
                 net = pins["SI"][0]
             elif cell.startswith(("BUF", "HB")) and set(pins) == {"A", "Y"}:
                 net = pins["A"][0]
-            elif cell.startswith("INV") and set(pins) == {"A", "Y"}:
+            elif cell.startswith(("INV", "CKINV")) and set(pins) == {"A", "Y"}:
                 inversions += 1
                 net = pins["A"][0]
             else:
