@@ -17,17 +17,17 @@ tiller_top,bench_compressions,2340
 tiller_top,bench_engines,12
 tiller_top,bench_workload_cycles,12907
 tiller_top,block_gbytes_per_s,10.282
-tiller_top,cell_area_um2,6556.7
+tiller_top,cell_area_um2,6548.37
 tiller_top,core_area_um2,96328.2
 tiller_top,die_area_um2,99053.8
 tiller_top,engine_occupancy,0.982025
 tiller_top,excepted_endpoints,80
 tiller_top,exceptions,13
-tiller_top,hold_slack_ns,0.006015
+tiller_top,hold_slack_ns,0.007519
 tiller_top,max_delays_ns,1
 tiller_top,period_ns,1.111
-tiller_top,power_mw,194.203
-tiller_top,setup_slack_ns,0.062307
-tiller_top,synth_cells,32257
+tiller_top,power_mw,193.798
+tiller_top,setup_slack_ns,0.038662
+tiller_top,synth_cells,32092
 tiller_top,timed_endpoints,38426
-tiller_top,wire_length_um,1.23307e+06
+tiller_top,wire_length_um,1.19364e+06

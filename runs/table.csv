@@ -28,3 +28,7 @@ top_route_6,tiller_top (scan enable repaired at the tree),6 final and GDS (sign-
 top_route_7,tiller_top (RTL 92b1dd6 and frozen pins),6 final and GDS (stopped: 11 slew misses),clk,0.7 (flow SS),0.0,5.7 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_9,tiller_top (M8 and M9 straps at 10 um; experiment),6 final and GDS (ir only: FAIL 2.35%; not adopted),clk,8.0 (flow SS),0.0,6.2 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_8,tiller_top (frozen RTL and pins),6 final and GDS (sign-off FAIL: ir drc mutants),clk,62.3 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,18028 (drc; router 0),6556.7,71.2,274.8 x 360.5
+lane_route_7,tiller_lane (0.312 um M5 straps),6 final and GDS (SIGNOFF PASS),clk,42.4 (sign-off SS),0.0,6.7 (sign-off FF),not recorded,0 (drc; router 0),5662.5,51.8,156.5 x 79.4
+top_route_10,tiller_top (M8 pairs over the lanes' middles; DRC-clean stacks),6 final and GDS (ir only: PASS 1.41%),clk,35.3 (flow SS),0.0,7.4 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_11,tiller_top (bottom M8 pair; wider FIFO straps),6 final and GDS (own drop analysis only),clk,17.2 (flow SS),0.0,7.8 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
+top_route_12,tiller_top (west M5 pair),6 final and GDS (sign-off OPEN: mutants),clk,38.7 (sign-off SS),0.0,7.5 (sign-off FF),not recorded,0 (drc; router 0),6548.4,not recorded,274.8 x 360.5
