@@ -31,7 +31,11 @@ First review
 |      |          | of leaf 3 100 cycles later.   | table entry. A write waits  | models); ``race``: verify   |
 |      |          | The verify compared at level  | while an earlier reader of  | then update in one subtree  |
 |      |          | 8 before the update wrote it  | that pair has not finished. | at offsets of 0 to 600      |
-|      |          | and installed a stale pair.   |                             | cycles.                     |
+|      |          | and installed a stale pair.   |                             | cycles. In ``race`` and     |
+|      |          |                               |                             | ``config_pair`` every two   |
+|      |          |                               |                             | slots meet in a verify and  |
+|      |          |                               |                             | update of one pair, in both |
+|      |          |                               |                             | orders.                     |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | DR-4 | serious  | An update's walk keeps its    | Slot-release message. The   | ``mixed``: one update in    |
 |      |          | engine about 1,250 cycles     | fabric sends at most two    | four jobs, with its         |
