@@ -91,7 +91,8 @@ layout_cts_settings = LAYOUT_CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" LAYOUT_CLOCK_
 	LAYOUT_CLOCK_MAX_SKEW=$($(1)_CLOCK_MAX_SKEW) LAYOUT_MEMORY_CELLS="$($(1)_MEMORY_CELLS)" \
 	LAYOUT_MEMORY_CLOCK_PINS="$($(1)_MEMORY_CLOCK_PINS)" LAYOUT_SCAN_ENABLE_FREE_LEVEL=$($(1)_SCAN_ENABLE_FREE_LEVEL) \
 	LAYOUT_SCAN_ENABLE_REPAIR=$($(1)_SCAN_ENABLE_REPAIR) LAYOUT_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
-	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
+	LAYOUT_BLOCK_LATENCY=$($(1)_BLOCK_LATENCY)
 layout_grt_settings = LAYOUT_ROUTE_ADJUSTMENT=$($(1)_ROUTE_ADJUSTMENT) \
 	LAYOUT_SCAN_ENABLE_REPAIR=$($(1)_SCAN_ENABLE_REPAIR) LAYOUT_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
 	LAYOUT_SETUP_MARGIN=$($(1)_SETUP_MARGIN) LAYOUT_HOLD_MARGIN=$($(1)_HOLD_MARGIN)
@@ -108,8 +109,8 @@ $($(1)_RESULTS)/$(2).odb: $($(1)_BUILD)/stages/$(2).inputs
 	@$(call layout_stage_env,$(1)) $(5) LAYOUT_IN=$(4) LAYOUT_OUT=$$@ LAYOUT_DEF=$($(1)_BUILD)/stages/$(2).def \
 	  $$(call layout_script,flow/scripts/$(3),$($(1)_BUILD)/stages/$(2).log,$(6))
 
-$($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) FORCE
-	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS),$(call layout_stage_env,$(1)) $(5))
+$($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS) FORCE
+	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS),$(call layout_stage_env,$(1)) $(5))
 endef
 
 # The stages of a level. The routed ECO runs in mode shift first, whose
@@ -184,6 +185,9 @@ lane-routed-image: $(LANE_FINAL_DEF)
 # corner from extracted wires, each written in a session of its own.
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := SS TT FF
+LANE_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/tiller_lane_$(corner).lib \
+	$(LANE_VIEWS)/tiller_lane_$(corner).latency)
+$(LANE_VIEW_FILES): $(LANE_VIEWS)/tiller_lane.lef ;
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)/tiller_lane.lef
 $(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/scripts/block_views.tcl
@@ -191,13 +195,16 @@ $(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/script
 	for corner in $(LANE_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(LANE_FINAL_DB) VIEW_SDC=$(LANE_SDC) VIEW_NAME=tiller_lane \
 	    VIEW_MACRO_LIBS="$(LANE_MACRO_LIBS)" VIEW_LIB=$(LANE_VIEWS)/tiller_lane_$$corner.lib \
+	    VIEW_LATENCY=$(LANE_VIEWS)/tiller_lane_$$corner.latency \
 	    VIEW_LEF=$$([ $$corner = SS ] && echo $(LANE_VIEWS)/tiller_lane.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/scripts/block_views.tcl,$(LANE_VIEWS)/$$corner.log); \
 	done
 
 # EARLY SIGN-OFF
+# Two cores, since it runs beside the layout steps in CI.
+EARLY_THREADS ?= 2
 lane-early: $(LANE_PLACED_DEF)
-	signoff run signoff/tiller_lane.toml --early $(LANE_PLACED_DEF) --out build/signoff/tiller_lane.early
+	signoff run signoff/tiller_lane.toml -j $(EARLY_THREADS) --early $(LANE_PLACED_DEF) --out build/signoff/tiller_lane.early
 
 # EQUIVALENCE
 lane-eqcheck: $(LANE_PLACED_DEF)
@@ -325,7 +332,7 @@ top-floorplan-check: $(TOP_PLACED_DEF)
 	  status=$$?; grep -E '^(ok|FAIL|floorplan check)' $(TOP_BUILD)/check_floorplan.log; exit $$status
 
 top-early: $(TOP_PLACED_DEF)
-	signoff run signoff/tiller_top.toml --early $(TOP_PLACED_DEF) --out build/signoff/tiller_top.early
+	signoff run signoff/tiller_top.toml -j $(EARLY_THREADS) --early $(TOP_PLACED_DEF) --out build/signoff/tiller_top.early
 
 # The top's floorplan check on a bad input, for checks-fail.
 top-floorplan-check-fails: $(TOP_PLACED_DEF)
@@ -344,6 +351,8 @@ TOP_SHIFT_SDC := flow/constraints/tiller_top.shift.sdc
 TOP_MEMORY_LIBS := $(filter-out $(LANE_VIEWS)/%,$(TOP_MACRO_LIBS))
 TOP_SLOW_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_SS.lib
 TOP_FAST_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_FF.lib
+TOP_BLOCK_LATENCY := $(LANE_VIEWS)/tiller_lane_SS.latency
+TOP_STAGE_INPUTS := $(LANE_VIEWS)/tiller_lane_SS.lib $(LANE_VIEWS)/tiller_lane_FF.lib $(TOP_BLOCK_LATENCY)
 $(TOP_PLACED_DB): $(TOP_PLACED_DEF) ;
 $(eval $(call layout_stages,TOP,$(TOP_PLACED_DB)))
 
@@ -393,6 +402,7 @@ top-signoff: $(TOP_GDS)
 # The top as a block for the chip: its LEF and a timing view for each
 # corner, with the lanes' views of that corner, one corner a session.
 TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_FILES = $(foreach corner,$(LANE_CORNERS),$(TOP_VIEWS)/tiller_top_$(corner).lib)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/tiller_top.lef
 $(TOP_VIEWS)/tiller_top.lef: $(TOP_FINAL_DEF) $(TOP_CONSTRAINTS) $(LANE_VIEWS)/tiller_lane.lef flow/scripts/block_views.tcl
@@ -418,7 +428,7 @@ $(HANDOFF)/$(2)/$(2).v: $($(1)_GDS) $($(1)_VIEWS)/$(2).lef $($(1)_CONSTRAINTS) f
 	    HANDOFF_NETLIST=$$$$([ $$$$mode = func ] && echo $$@) HANDOFF_SPEF=$(HANDOFF)/$(2)/$(2).spef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $$(call layout_script,flow/scripts/handoff.tcl,$(HANDOFF)/$(2)/$$$$mode.log); \
 	done
-	cp $($(1)_GDS) $($(1)_VIEWS)/$(2).lef $($(1)_VIEWS)/$(2)_*.lib $(HANDOFF)/$(2)/
+	cp $($(1)_GDS) $($(1)_VIEWS)/$(2).lef $($(1)_VIEW_FILES) $(HANDOFF)/$(2)/
 endef
 $(eval $(call handoff_level,LANE,tiller_lane))
 $(eval $(call handoff_level,TOP,tiller_top))

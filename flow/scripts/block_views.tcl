@@ -24,6 +24,35 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # The model would count any source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# The view gives only the earliest and the latest register behind each clock
+# pin (min and max_clock_tree_path). The top balances its own registers
+# against the mean, so the late arrival of the rising edge at every register
+# is summed up here, memories left out.
+if {[info exists ::env(VIEW_LATENCY)] && $::env(VIEW_LATENCY) ne ""} {
+  set latency [open $::env(VIEW_LATENCY) w]
+  foreach clock [all_clocks] {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set value [get_property $pin arrival_max_rise]
+      if {![string is double -strict $value]} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      lappend values $value
+    }
+    if {![llength $values]} continue
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set sorted [lsort -real $values]
+    puts $latency [format "%s %s %s min %.1f mean %.1f max %.1f registers %d" $::env(VIEW_NAME) $corner \
+      [get_name $clock] [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end] [llength $values]]
+  }
+  close $latency
+}
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

@@ -149,6 +149,69 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# HARDENED BLOCKS
+# The tree builder balances a hardened block by the latest register of its
+# view (max_clock_tree_path), so the lanes' registers came about 20 ps ahead
+# of the top's own on the mean at SS (run top_route_12), and the registers
+# that take the lanes' results stood 58 ps after the mean of all levels.
+# LAYOUT_BLOCK_LATENCY names the mean arrival at each block's registers,
+# written with its views. A block's clock pin gets clock buffers in front of
+# it, one at a time, while each takes the mean at its registers nearer to
+# the mean at the top's own registers, at the slow corner.
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+if {$::env(LAYOUT_BLOCK_LATENCY) ne ""} {
+  set block_latency {}
+  set listing [open $::env(LAYOUT_BLOCK_LATENCY)]
+  while {[gets $listing line] >= 0} {
+    if {![regexp {^(\S+) SS (\S+) min \S+ mean (\S+) max} $line -> master clock mean]} {
+      error "cannot read '$line' in $::env(LAYOUT_BLOCK_LATENCY)"
+    }
+    dict set block_latency $master $clock $mean
+  }
+  close $listing
+
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $block_latency $master]} continue
+    dict for {clock mean} [dict get $block_latency $master] {
+      set pin [get_pins [$inst getName]/$clock]
+      set target [register_mean $clock]
+      set lag [expr {$target - [get_property $pin arrival_max_rise] - $mean}]
+      set start $lag
+      set added 0
+      while {$lag > 0} {
+        begin_trial
+        insert_buffer -buffer_cell [lindex $::env(LAYOUT_CLOCK_BUFFERS) 0] -load_pins [list $pin] \
+          -buffer_name clkbuf_block -net_name clknet_block
+        estimate_parasitics -placement
+        set next [expr {[register_mean $clock] - [get_property $pin arrival_max_rise] - $mean}]
+        if {abs($next) >= abs($lag)} {
+          end_trial -undo
+          estimate_parasitics -placement
+          break
+        }
+        end_trial -keep
+        set lag $next
+        incr added
+      }
+      utl::info FLW 951 [format "block clock: %s/%s %.1f ps ahead of the top's registers, %d buffers, %.1f ps after" \
+        [$inst getName] $clock $start $added $lag]
+    }
+  }
+}
+
 report_stage_timing 4_0_tree $::env(LAYOUT_REPORTS)/4_0_tree.timing
 report_clock_latency > $::env(LAYOUT_REPORTS)/4_0_tree.latency
 

@@ -1,6 +1,8 @@
 # CLOCK TREE
-# As in the lane. The lanes stay on the tree as sinks, balanced by the
-# clock insertion delay that their views give.
+# As in the lane. The lanes stay on the tree as sinks. The tree builder
+# balances them by the latest register of their views, so each lane's clock
+# pin then gets buffers until the mean arrival at its registers, from the
+# latency file written with the views, meets that at the top's registers.
 TOP_CLOCK_BUFFERS          ?= BUFx12_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER      ?= BUFx12_ASAP7_75t_L
 TOP_CLOCK_CLUSTER_SIZE     ?= 30
