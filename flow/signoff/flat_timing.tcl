@@ -185,6 +185,39 @@ foreach {check delay} {setup max hold min} {
     }
   }
 }
+# PORT BUDGETS
+# The budgets of the top's ports count here from the mean clock arrival over
+# all levels, which the lanes' registers dominate, so they must hold against
+# that mean as well as against the top's own.
+set port_ends [list inputs [all_inputs -no_clocks] outputs [all_outputs]]
+foreach {check delay} {setup max hold min} {
+  foreach {side ports} $port_ends {
+    if {$side eq "inputs"} {
+      set paths [find_timing_paths -path_delay $delay -from $ports -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay $delay -to $ports -group_path_count 1 -endpoint_path_count 1]
+    }
+    set worst ""
+    foreach path $paths {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      fail "$check ports $side: no timed paths"
+      continue
+    }
+    set slack [get_property $worst slack]
+    set line [format "%-5s %-13s %+8.1f ps  %s -> %s" $check "port $side" $slack \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    if {![string is double -strict $slack] || $slack < 0} {
+      fail $line
+    } else {
+      note $line
+    }
+  }
+}
+
 foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $prefix.$check.rpt
