@@ -26,13 +26,27 @@ model-tools:
 # judged by the sign-off command.
 function: $(addprefix function-,$(LEVELS))
 
+# Cores for each level's run. The top's mutants take the longest.
+FUNCTION_THREADS_tiller_lane ?= 3
+FUNCTION_THREADS_tiller_top ?= 8
+
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j $(FUNCTION_THREADS_$*) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$*.function
 
 # CONTINUOUS INTEGRATION
 # Function checks, the lane through global placement, equivalence of that
 # netlist, early constraint checks of both levels and the floorplan checks.
-test: function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail
+# The function checks run beside the layout steps, which take TOOL_THREADS
+# each, so that four jobs at a time keep the machine's 15 cores busy.
+TEST_JOBS ?= 4
+TEST_PARTS := function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail
+
+.PHONY: test-parts
+test:
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target test-parts
+
+test-parts: $(TEST_PARTS)
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, the
