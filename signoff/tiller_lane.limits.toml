@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_max_node_latency_cycles"
 max = 135
+
+[[goal]]
+figure = "die_area_um2"
+min = 12422.0
+max = 12423.0

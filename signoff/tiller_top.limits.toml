@@ -66,3 +66,8 @@ min = 0.95
 [[goal]]
 figure = "block_gbytes_per_s"
 value = "bench_block_bytes * 0.9 / bench_workload_cycles"
+
+[[goal]]
+figure = "die_area_um2"
+min = 99053.0
+max = 99055.0
