@@ -119,6 +119,7 @@ signoff-ir-split:
 # Each check runs on a copy that breaks its rule, and must fail with the
 # expected FAIL line:
 # - flat timing on the func constraints with clk at 0.5 ns (setup of clk),
+#   and on those with the ingress inputs' delay at 1000 ps (port budgets),
 # - clock tree on the func constraints with 150 ps more on u_lane0's clock
 #   root buffer (the lane's port skew),
 # - SLVT share on a lane netlist whose RVT cells are renamed to SLVT,
@@ -137,24 +138,30 @@ define expect_fail
 	@echo "ok: $(1) fails on $(2): $$(grep -m1 -E '$(3)' $(BAD_OUT)/$(4))"
 endef
 
-signoff-checks-fail-layout: bad-flat-timing bad-clock-tree bad-slvt bad-utilization bad-channels bad-ir-split
+signoff-checks-fail-layout: bad-flat-timing bad-port-budgets bad-clock-tree bad-slvt bad-utilization bad-channels bad-ir-split
 	@echo "PASS every layout check failed on its bad input"
 
-.PHONY: bad-flat-timing bad-clock-tree bad-slvt bad-utilization bad-channels bad-ir-split
+.PHONY: bad-flat-timing bad-port-budgets bad-clock-tree bad-slvt bad-utilization bad-channels bad-ir-split
 
 $(BAD_OUT)/flat.done: $(FLAT_INPUTS) $(TOP_SDC) $(TOP_CONSTRAINTS) flow/signoff/flat_timing.tcl
-	rm -rf $(BAD_OUT)/flat $(BAD_OUT)/skew && mkdir -p $(BAD_OUT)/flat $(BAD_OUT)/skew
+	rm -rf $(BAD_OUT)/flat $(BAD_OUT)/skew $(BAD_OUT)/ports && mkdir -p $(BAD_OUT)/flat $(BAD_OUT)/skew $(BAD_OUT)/ports
 	sed -e 's/-name clk -period 1111/-name clk -period 500/' $(TOP_SDC) > $(BAD_OUT)/flat/fast_clock.sdc
+	sed -e 's/-max 500 $$ingress_inputs/-max 1000 $$ingress_inputs/' $(TOP_SDC) > $(BAD_OUT)/ports/late_inputs.sdc
+	! cmp -s $(TOP_SDC) $(BAD_OUT)/ports/late_inputs.sdc
 	cp $(TOP_SDC) $(BAD_OUT)/skew/late_lane.sdc
 	echo 'set_assigned_delay -cell -from [get_pins u_lane0/clkbuf_0_clk/A] -to [get_pins u_lane0/clkbuf_0_clk/Y] 150' \
 	  >> $(BAD_OUT)/skew/late_lane.sdc
 	@( $(call flat_session,func,SS,$(BAD_OUT)/flat/fast_clock.sdc,$(BAD_OUT)/flat) ) & first=$$!; \
 	( $(call flat_session,func,SS,$(BAD_OUT)/skew/late_lane.sdc,$(BAD_OUT)/skew) ) & second=$$!; \
-	wait $$first && wait $$second
+	( $(call flat_session,func,SS,$(BAD_OUT)/ports/late_inputs.sdc,$(BAD_OUT)/ports) ) & third=$$!; \
+	wait $$first && wait $$second && wait $$third
 	touch $@
 
 bad-flat-timing: $(BAD_OUT)/flat.done
 	$(call expect_fail,flat timing,clk at 0.5 ns,^FAIL setup +clk +-,flat_timing.rpt,$(BAD_OUT)/flat/func.SS.timing)
+
+bad-port-budgets: $(BAD_OUT)/flat.done
+	$(call expect_fail,port budgets,ingress inputs at 1000 ps,^FAIL setup +port inputs +-,port_budgets.rpt,$(BAD_OUT)/ports/func.SS.timing)
 
 bad-clock-tree: $(BAD_OUT)/flat.done
 	$(call expect_fail,clock tree,a late u_lane0 clock,^FAIL port skew u_lane0 job,clock_tree.rpt,$(BAD_OUT)/skew/func.SS.clock)
