@@ -114,11 +114,80 @@ the design as built.
 |      |          | wait for an update that goes  | job; later steps wait for   |                             |
 |      |          | on after its verdict.         | them; flush-done message.   |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
-| SR-5 | serious  | After a key epoch swap no     | Epoch bit per node, carried | Keyed revision, not built.  |
-|      |          | node records its key.         | in fetches, write-backs and | The rule is in the          |
-|      |          |                               | the tag array.              | specification.              |
+| SR-5 | serious  | After a key epoch swap no     | Epoch bit per node, given   | Keyed bench, ``epoch_flip`` |
+|      |          | node records its key.         | in job headers and carried  | (DR-14).                    |
+|      |          |                               | in write-backs. The block   |                             |
+|      |          |                               | keeps only dirty pinned     |                             |
+|      |          |                               | nodes' bits (DR-14).        |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | SR-6 | serious  | An asynchronous reset reached | Reset assertion is          | Crossing check of           |
 |      |          | flops untimed, so some saw it | synchronized as well as its | ``signoff``; reset sweeps.  |
 |      |          | before a clock edge.          | release.                    |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
+
+Keyed revision
+--------------
+
+The plan of the keyed revision was reviewed before any keyed RTL, with the
+frozen base's specification and interface note at hand, for all three kinds
+of failure. The plan was changed for each finding below. None of the tests
+and runs in the last column exists yet. They belong to the keyed bench and
+to the keyed levels' runs, and are to be written from the specification.
+
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| id   | severity | failing case                  | fix                         | covered by                  |
++======+==========+===============================+=============================+=============================+
+| DR-14| serious  | D = 12. A pin fill of pair 1  | A node's epoch bit comes    | Keyed bench,                |
+|      |          | carried node 2's epoch bit    | only with the job that      | ``epoch_flip``: one bit     |
+|      |          | flipped. Its check read only  | recomputes it (header bits  | flipped in each carrier     |
+|      |          | the two digests, passed, and  | for path nodes, bit 16 of   | (verify path node, update   |
+|      |          | stored the wrong bit. The pin | the pin fill of pair p, the | old path node, pin fill,    |
+|      |          | fill of pair 2 then failed,   | root's bit in the           | configuration root). That   |
+|      |          | and so did those of pairs 4   | configuration), so a wrong  | job, or for the root the    |
+|      |          | to 7 and every verify of      | bit fails that job. The     | pin fill of pair 1, gets    |
+|      |          | leaves 0 to 2047. The fault   | block stores bits only of   | FAIL and the next correct   |
+|      |          | showed at pair 2, not pair 1. | nodes that it wrote itself. | job passes.                 |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-15| serious  | A key was loaded and one node | Every register on the key's | Keyed scan-shift run: key   |
+|      |          | hashed with it. ``rst_n`` was | path is cleared by          | loaded, nodes hashed, reset |
+|      |          | held for its minimum and scan | ``rst_n`` or overwritten    | and walk, then a shift of   |
+|      |          | shift began. The slots read   | right after use. The walk   | every chain, in which no    |
+|      |          | zero, but the key was still   | after each reset runs a     | 32-bit word of the key may  |
+|      |          | in the ingress and dispatcher | zero-key node on every      | appear.                     |
+|      |          | registers, the lanes' job     | engine. Scan access only    |                             |
+|      |          | registers and the engine that | after ``s_axis_tready`` has |                             |
+|      |          | ran the node, all of them     | risen.                      |                             |
+|      |          | scan flops.                   |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-16| moderate | A start register in each      | No start register. The      | Keyed lane synthesis, its   |
+|      |          | engine (3 x 256 flops) and    | selected key slot replaces  | utilization against about   |
+|      |          | the 512 key-slot flops took   | ``INITIAL_HASH`` at the     | 48%, and the keyed lane's   |
+|      |          | about 373 um2, 7.8% of the    | chaining-value,             | routed timing at SS.        |
+|      |          | frozen lane's 4,759 um2 of    | feed-forward and round-0 h  |                             |
+|      |          | cells, before any select.     | selects, so the round loop  |                             |
+|      |          | With the selects and node     | is unchanged and 768 flops  |                             |
+|      |          | registers the lane came to    | a lane are saved (estimate  |                             |
+|      |          | about 48.6% at synthesis.     | 47.1%).                     |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| DR-17| moderate | The keyed layout was to start | The floorplan scripts apply | The ``[frozen]`` check of   |
+|      |          | from the base's floorplan     | the frozen outline, pin     | the keyed sign-off runs     |
+|      |          | database, which holds the     | records, macro places,      | against the base's final    |
+|      |          | base netlist and cannot take  | regions and grid to the     | layout (pins, pin order,    |
+|      |          | another.                      | keyed netlist.              | outline).                   |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+
+The review also suspected, without a failing case, that retiring a slot is
+costly, because all internal nodes must first be rewritten under the other
+slot, which at D = 12 takes 2,048 updates. We kept the rule, since the block
+can't see which nodes in DRAM still use a slot, and specified how the fabric
+retires one (Tiller-ITE specification, section Keyed revision, Retiring a
+slot). It sends an update with unchanged data for each level-(D - 1) node
+that still carries the old bit, then a flush, and loads the slot only when
+no node in DRAM has the old bit. A fabric that breaks the rule gets FAIL
+verdicts, never a false PASS. The keyed bench is to cover both sides in a
+run ``slot_retire`` at D = 9. It builds the tree under slot 0, loads slot 1,
+swaps, rewrites the tree with 256 updates and a flush, loads a new value
+into slot 0 and checks that a verify of each leaf passes. It then swaps back
+to slot 0, rewrites all level-8 nodes but one, loads a new value into slot
+1, and checks that the jobs that recompute that node get FAIL while all
+others pass.

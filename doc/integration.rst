@@ -22,7 +22,30 @@ Clocks and resets
 - After ``rst_n`` the block is ready when ``s_axis_tready`` rises, 256
   cycles after the reset ends. It must then get a configuration packet (root
   and depth) and pin fills of pairs 1 to 255, parents before children,
-  before verifies can pass.
+  before verifies can pass. In the keyed revision the keys come first
+  (section Keys after reset).
+
+Keys after reset
+----------------
+
+This section applies only to the keyed revision. Its ``rst_n`` clears both
+key slots and makes slot 0 current, and the block reports neither keys nor
+the current slot. The fabric therefore keeps the two key values and counts
+the epoch swaps that it sends. After power-up and after each ``rst_n``, once
+``s_axis_tready`` has risen and before any verify, update or pin fill, the
+fabric sends:
+
+1. a key configuration for slot 0 (select 1) and one for slot 1 (select 2),
+   with the values that the tree's nodes use;
+2. an epoch swap, if slot 1 was current before the reset;
+3. the configuration of root and depth, with the root's epoch bit, and the
+   pin fills of pairs 1 to 255, parents before children, each with its
+   node's epoch bit.
+
+At power-up the values are the keys that the tree to be configured was
+built with. A job sent before its keys are loaded gets FAIL, which is
+defined behaviour. These commands may follow one another without waiting,
+because no job is in flight after a reset.
 
 Boundary timing
 ---------------
@@ -52,9 +75,11 @@ The fabric rules in the interface note are the contract. In short: a slot's
 next job may start before its release, with at most two chunks; node fetches
 follow their job's header; an update's old leaf digest is its last beat; and
 a job in the level-8 subtree of an earlier update waits for that update's
-verdict. For full throughput the fabric should interleave slots across the
-four lanes (slot s is on lane ``s / 3``), since one lane takes a block beat at
-most every other cycle.
+verdict. In the keyed revision the fabric also keeps each node's epoch bit
+with the node and sends the bits in the job headers, and it loads a key slot
+only when no node of the tree uses it. For full throughput the fabric should
+interleave slots across the four lanes (slot s is on lane ``s / 3``), since
+one lane takes a block beat at most every other cycle.
 
 Test
 ----
@@ -64,6 +89,15 @@ and ``scan_out[7:0]`` on the east edge, shifted at 10 MHz with ``scan_en``
 high. In functional operation ``scan_en`` must be low. The chains run
 through ``u_lane0`` to ``u_lane3`` first and then through the top's own
 flops.
+
+In the keyed revision scan shift reads all flops on the chains, the key
+slots and the registers that a key passes through included. The chip's test
+access must therefore start a shift only after ``rst_n`` has been applied
+and ``s_axis_tready`` has risen, and before the next key load. At that point
+no flop holds a key or state derived from one, because ``rst_n`` clears the
+key path and the initialization walk runs a node with the zero key on each
+engine. After a shift the functional state is undefined, so ``rst_n`` must
+be applied and the keys loaded again before the block is used.
 
 Power
 -----

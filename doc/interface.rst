@@ -108,6 +108,9 @@ configuration 7:4       register select: 0 root and depth, others reserved
 command       3:0       command: 1 flush, 2 key epoch swap (reserved)
 ============= ========= ======================================================
 
+The keyed revision uses the reserved selects, command 2 and header bits 16
+to 19 (section Keyed revision).
+
 The node fetch of a job carries the sibling of each node on the path at
 levels D down to 9: beat k (k = 0 for the first) is the sibling of the path
 node at level D - k. The fabric sends a node fetch for every verify and
@@ -363,7 +366,7 @@ scan_out[7:0]      out   scan chain outputs
 ================== ===== ======================================================
 
 The keyed-revision inputs are carried now so that the keyed drop changes no
-pin. This revision does not read them.
+pin. The base revision does not read them (section Keyed revision).
 
 Each engine holds its digest register (own), a held register, a 512-bit
 block buffer and a two-chunk share of the data staging and four sibling
@@ -424,3 +427,221 @@ latency from the west port to the east port. ``res_valid`` is high for one
 cycle per result. After ``rst_n``, every engine is idle and ``res_valid`` is
 low. The staging and the engines' registers are not cleared, and a transfer
 must not read what it has not written.
+
+Keyed revision
+--------------
+
+This section applies only to the keyed revision, the final RTL drop.
+Everything above holds for both revisions unless this section changes it.
+The base revision reads none of the fields below. It takes and discards
+configurations with select 1 or 2 and the epoch swap command, reads no
+header bit outside the header table above, sends zero in bit 52 of all
+write-backs, and its lanes ignore ``job_epoch``, ``job_level``, ``job_index``
+and the key-load transfer.
+
+Keyed node digest
+~~~~~~~~~~~~~~~~~
+
+Leaves are unchanged. A node n at level L, with index i = n - 2^L within its
+level and epoch bit e, is::
+
+    C(C(K[e], left || right), P)
+
+C is the SHA-256 compression with its feed-forward, and K[e] is the value of
+key slot e, which takes the place of the initial hash value. P is the
+standard padding block of a 64-byte message (W0 ``80000000``, W15
+``00000200``, all other words zero) except for W14, which is
+(L << 16) | i. The specification (Tiller-ITE specification, section Keyed
+revision) gives the block word by word and two check values.
+
+Each internal node has an epoch bit, the slot that its digest was computed
+with, and the fabric keeps it with the node. The block holds two key slots
+and the number of the current slot. After ``rst_n`` both slots are zero and
+slot 0 is current. Leaves have no epoch bit.
+
+Packets
+~~~~~~~
+
+===== =========================== =============================================
+tuser packet                      beats
+===== =========================== =============================================
+4     configuration, select 0     header, root digest
+4     configuration, select 1, 2  header, key
+5     command 2 (epoch swap)      header
+===== =========================== =============================================
+
+Header fields added by the keyed revision. All other bits must still be
+zero and are not read.
+
+============= ========= ======================================================
+packet        bits      field
+============= ========= ======================================================
+verify        19:16     epoch bits of the path nodes: bit 8 + L for the node
+                        at level L, L = 8 to D - 1; bits for L >= D zero
+update        19:16     epoch bits of the old path nodes, as for a verify
+pin fill      16        epoch bit of node p, for p = 2 to 255; not read for
+                        p = 1
+configuration 7:4       register select: 0 root and depth, 1 key slot 0,
+                        2 key slot 1, others reserved
+configuration 16        select 0: epoch bit of the root
+command       3:0       2: epoch swap
+============= ========= ======================================================
+
+The key beat carries the 256-bit value in the layout of a digest. Its word 0,
+which replaces H0 of the initial value (``6a09e667``), is in bits 255:224.
+A key configuration has exactly two beats, and its header bits 3:0 must be
+zero. It changes neither the depth nor the root.
+
+Node write-backs carry the node's epoch bit in bit 52 of word 0, which
+becomes ``52 epoch, 51:48 level, 12:0 node index``.
+
+=============================== ==============================================
+write-back                      bit 52
+=============================== ==============================================
+update, levels 9 to D - 1       the current slot
+update, level D (the new leaf)  0
+flush, dirty pinned node        the current slot when the update wrote it
+flush, root                     the root's bit from the last configuration, or
+                                the current slot when an update last wrote it
+=============================== ==============================================
+
+Key loads and the swap send no egress message, and no message or port
+carries a key.
+
+Jobs and commands
+~~~~~~~~~~~~~~~~~
+
+- A verify computes each node at level L, up to the level of its compare,
+  with the key slot that its header bit 8 + L names.
+- An update checks its old path the same way with its header bits. Its new
+  nodes are computed with the current slot, and their write-backs carry it.
+- A pin fill of pair p >= 2 computes node p with the slot of its header bit
+  16. A pin fill of pair 1 uses the root's bit, from the last configuration
+  or, if an update has written the root since, the current slot of that
+  update.
+- A configuration with select 0 also sets the root's bit.
+- A key load writes the key into the slot for later jobs. The epoch
+  swap makes the other slot current.
+- A flush sends each write-back with the bit in the table above.
+
+A key load and an epoch swap each wait until all jobs admitted before them
+has finished (released its slot). While they wait, later jobs are admitted
+and take their block beats and node fetches, but their compares and writes
+are held until the load or swap has completed. The block parks one key at a
+time. A key beat that arrives while an earlier key load waits is held, with
+``s_axis_tready`` low, until that load has completed.
+
+If both slots hold the same value, a wrong epoch bit gives the right digest,
+and the job passes. The FAIL outcomes below assume that the slots differ.
+
+Keyed fabric rules
+~~~~~~~~~~~~~~~~~~
+
+These rules are added for the keyed revision, and the first replaces the
+base rule on a configuration that follows another.
+
+- A configuration, key load or epoch swap that follows another of these is
+  sent only after every packet of the jobs sent before that earlier one.
+- After each ``rst_n`` both slots are loaded again, followed by an epoch
+  swap if slot 1 was current, before any verify, update or pin fill
+  (Integration notes, section Keys after reset).
+- Header and pin-fill epoch bits are the bits that the fabric keeps with
+  those nodes.
+- A slot is loaded only when no node of the tree uses it. At D = 12 this
+  means that, after the swap away from the slot, all internal nodes have
+  been rewritten under the other slot and flushed (Tiller-ITE
+  specification, section Keyed revision, Retiring a slot).
+
+A fabric that breaks the last rule gets FAIL verdicts, never a false PASS.
+
+Keyed order
+~~~~~~~~~~~
+
+Where keyed requests meet, the outcome is:
+
+============================== ===============================================
+case                           outcome
+============================== ===============================================
+key load, then jobs            the jobs' compares and writes wait until the
+                               key is in all four lanes; their nodes use the
+                               new value
+jobs, then key load            the load waits until those jobs have released
+                               their slots; their nodes use the old value
+epoch swap against jobs        as for a key load; updates admitted before the
+                               swap write their new nodes and write-backs with
+                               the old current slot, later ones with the new
+update, then swap, then flush  the update's pinned nodes are written back
+                               with the slot that was current before the swap
+two key loads of one slot      in ingress order; later jobs use the second
+                               value
+key loads, swaps, flushes and  in ingress order
+configurations
+second key beat while a key    held with ``s_axis_tready`` low until the
+load waits                     earlier load has completed
+job after ``rst_n`` before     computed with the zero value of the cleared
+keys are loaded                slots: all pin fills get FAIL, so all
+                               verifies and updates do too; this is defined
+                               behaviour
+wrong epoch bit that a         that job gets FAIL; an update writes nothing,
+verify, update or pin fill     and a pin fill leaves its pair invalid until a
+reads                          pin fill with the correct bit; the bit is not
+                               stored, so it leaves no other trace
+wrong root bit in a            the pin fill of pair 1 gets FAIL and no pair
+configuration                  can be filled; a new configuration with the
+                               correct bit recovers
+slot loaded while nodes still  any job that recomputes such a node gets
+use it                         FAIL, a failing update writes nothing and a
+                               failing pin fill leaves its pair invalid; jobs
+                               that compare before reaching such a node are
+                               not affected; loading the old value again
+                               restores them
+============================== ===============================================
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+================= ============================================================
+reset             effect added by the keyed revision
+================= ============================================================
+rst_n alone       Both key slots are cleared, slot 0 becomes current and the
+                  root's bit is cleared. Every other register that a key
+                  passed through is cleared or overwritten before
+                  ``s_axis_tready`` rises, because the 256-cycle
+                  initialization also runs one node with the zero key on
+                  each engine. The keys must then be loaded again.
+crst_n alone      No change to keys or epoch bits.
+================= ============================================================
+
+The minimum reset lengths are those of the base. Scan shift reads all flops
+on the chains. No key and no state derived from a key is on ``scan_out``
+once ``s_axis_tready`` has risen after ``rst_n``, until the next key load.
+
+Lane transfers
+~~~~~~~~~~~~~~
+
+The lane reads ``job_epoch``, ``job_level`` and ``job_index`` with a node
+transfer and adds one transfer.
+
+==== ============ ============================================================
+kind name         action in the keyed revision
+==== ============ ============================================================
+6    node         own digest becomes the keyed node digest of the left and
+                  right operands with key slot ``job_epoch``, level
+                  ``job_level`` and index ``job_index``; the result leaves at
+                  t + 134 as in the base
+2    key load     with ``job_engine`` 7: key slot ``job_epoch`` takes
+                  ``job_data``; the other fields are zero; no result
+==== ============ ============================================================
+
+Timing rules for the key load:
+
+- The slot holds the new value from t + 2, so a node at t + 1 or later uses
+  it.
+- A key load of slot e must not come from t to t + 133 after a node with
+  ``job_epoch`` e at t.
+- The rule on holds after a read of the held register does not apply to it.
+
+After ``rst_n`` both key slots are zero. The top's initialization walk sends
+one node to each engine with both operands from ``job_data`` (zero),
+``job_epoch`` 0, ``job_level`` 0, ``job_index`` 0 and ``job_tag`` 7, so its
+result has ``res_tag`` ``0111``, which the base never produces.

@@ -267,10 +267,11 @@ top      274.806 x 360.450 um   99,054 um2   its columns: west region
                                              tag array and FIFO
 ======== ====================== ============ ===============================
 
-- The keyed revision adds about 8% to the lane's logic, mostly at the
-  engines' state load, which takes the lane from 43.9% to about 47.4% of
-  the same core. It adds no lane pin, because the job bus already carries
-  ``job_epoch``, ``job_level`` and ``job_index``.
+- The keyed revision adds about 8% to the lane's cell area, mostly in the
+  key slots and the engines' key selects, which takes the lane from 43.9%
+  to about 47.1% of the same core (section Keyed revision). It adds no lane
+  pin, because the job bus already carries ``job_epoch``, ``job_level`` and
+  ``job_index``.
 - At the top the keyed revision uses the command and configuration codes
   that the interface note reserves for it, so the top's ports stay too.
 - The flow holds the outlines at ``LANE_DIE_SIZE`` and ``TOP_DIE_SIZE``.
@@ -293,16 +294,6 @@ Budgets
 - Node latency 134 cycles from a lane's west pins to its east pins: one
   input register, two cycles to load the message, 130 compression cycles and
   the output register.
-
-Keyed revision
---------------
-
-The keyed drop starts node digests from the current or next key epoch's
-chaining value and fills the padding block with the node's level and index.
-The job bus already carries ``job_epoch``, ``job_level`` and ``job_index``.
-Each node will carry an epoch bit, held in the tag array and in node fetches
-and write-backs, and a node job's key is chosen by it; a key is replaced only
-when no node uses it. This revision does not build it.
 
 Internal interfaces
 -------------------
@@ -386,3 +377,343 @@ room                 7      words free as the write side sees them: 64 less
 Result tags (``request_tag`` and ``res_tag[2:0]``): 0 leaf compare, 1 node
 compare, 2 sibling echo, 3 old path, 4 new path, 5 pin check, 6 pin right,
 7 root. ``res_tag[3]`` tells a passed-through word from a computed digest.
+
+Keyed revision
+--------------
+
+The keyed revision is the final RTL drop. It keys every node digest with a
+secret chaining value and binds each node to its place in the tree. Leaves
+stay standard SHA-256 from the standard initial value. The outline, pins,
+clocks, modes, scan chains, budgets and the node latency of 134 cycles stay
+as in the base. What is seen at the ports is in the interface note
+(Tiller-ITE interface, section Keyed revision).
+
+The base RTL, constraints and scripts stay as they are, so that make still
+rebuilds the base databases. The keyed RTL and test changes stand as patches
+under ``eco/``, which make applies to a copy under ``build/``. The keyed lane
+is synthesized from that copy and placed and routed inside the base lane's
+frozen floorplan, because the same floorplan scripts apply the frozen
+outline, the pin records, the macro places, the regions and the grid to the
+keyed netlist. The keyed top is built the same way on the base top's
+floorplan, with the keyed lane's views. Each keyed level has its own sign-off
+configuration, with the locked limits of its base level, a ``[frozen]`` table
+against the base's final layout (pins, pin order, outline) and the keyed
+bench.
+
+Node digest
+~~~~~~~~~~~
+
+A node digest is still two compressions. With C(H, M) the SHA-256
+compression of FIPS 180-4 (64 rounds and the feed-forward), a node is::
+
+    C(C(K[e], left || right), P(level, index))
+
+where K[e] is the 256-bit value of key slot e, e is the node's epoch bit,
+left and right are the child digests, and P is the padding block below. The
+key takes the place of the standard initial value both as the start state
+and in the feed-forward of the first compression. The level is 0 for the
+root and at most D - 1. The index counts the nodes of a level from 0 at the
+left, so node n at level L has index n - 2^L.
+
+A key is carried like a digest. Its word 0, which stands where H0 of the
+initial value (``6a09e667``) stands, is bits 255:224, and word 7 is bits
+31:0.
+
+The padding block, word by word, with W0 first and each word big-endian as
+SHA-256 reads it:
+
+=========== ============== ====================================================
+word        value          content
+=========== ============== ====================================================
+W0          ``80000000``   padding marker
+W1 to W13   ``00000000``
+W14         level and      bits 19:16 level, bits 11:0 index, all other bits
+            index          zero (level 11, index 5 gives ``000b0005``)
+W15         ``00000200``   512, the length of left || right in bits
+=========== ============== ====================================================
+
+Only W14 differs from the base's node padding block, where it is zero. So a
+key equal to the standard initial value gives the base digest for the root
+(level 0, index 0), which the reference model can use as a check. Two check
+values, each digest written H0 first:
+
+================================ ============ ============ ====================================================================
+key                              children     level, index node
+================================ ============ ============ ====================================================================
+all zero                         all zero     0, 0         ``2048277cf8899e4b5f32d2159b00c22ab55c45ed64d1ebf3f25b77f116a80e08``
+bytes ``00`` to ``1f`` in order  all zero     11, 5        ``09bc51032f2f33a8614a68e3ee743c6afa5eabfd5eb3dd5d4091f0a75aa4fd34``
+================================ ============ ============ ====================================================================
+
+Key slots and epoch bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each lane holds two 256-bit key slots, 0 and 1, in its west region next to
+  the job-bus register. The four lanes always hold the same values.
+- The ordering controller holds the current slot in ``current_slot``.
+  ``rst_n`` clears both key slots and makes slot 0 current. The epoch swap
+  command makes the other slot current.
+- Each internal node has an epoch bit, the slot that its digest was computed
+  with. The fabric keeps the bit beside the node in DRAM.
+- A node's bit enters the block only with the job that recomputes that node,
+  so the job's own compare covers it and a wrong bit fails the job that
+  carried it. New nodes that an update writes take the current slot.
+
+Epoch bits that come in:
+
+=============================== ============ ==================================
+packet                          header bits  epoch bit of
+=============================== ============ ==================================
+verify                          19:16        bit 8 + L: the path node at level
+                                             L, for L = 8 to D - 1
+update                          19:16        bit 8 + L: the old path node at
+                                             level L, for L = 8 to D - 1
+pin fill of pair p              16           node p, for p = 2 to 255 (not
+                                             read for p = 1)
+configuration, select 0         16           the root
+=============================== ============ ==================================
+
+Bits for levels of D or more must be zero and are not read. A verify reads
+only the bits of the levels that it computes, from D - 1 up to the level of
+its compare.
+
+The key of each node step is chosen by the bit of the node that it
+computes, sent on ``job_epoch``:
+
+=============================== ===============================================
+step                            ``job_epoch``
+=============================== ===============================================
+verify compare, level L < D     header bit 8 + L
+update old path, level L < D    header bit 8 + L
+update new path, any level      ``current_slot``
+pin check of pair p >= 2        pin-fill header bit 16
+pin check of pair 1             ``root_epoch``
+walk node after ``rst_n``       0
+=============================== ===============================================
+
+Epoch bits that go out, in bit 52 of the first word of a node write-back:
+
+=============================== ===============================================
+write-back                      bit 52
+=============================== ===============================================
+update, levels 9 to D - 1       ``current_slot``
+update, level D (the new leaf)  0
+flush, pinned node              the bit stored with its dirty bit
+flush, root                     ``root_epoch``
+=============================== ===============================================
+
+The block stores an epoch bit only for a node that it wrote itself and
+still has to write out, and never one that no compare covered:
+
+- ``root_epoch`` is a flop in the controller. A root configuration sets it
+  from its header when the configuration runs, an update's root write sets
+  it to ``current_slot``, and ``rst_n`` clears it. The configuration's bit
+  is covered by the pin check of pair 1, without which no verify can pass.
+- A dirty pinned node keeps its bit beside its dirty bit in the pinned state
+  word of the tag array: bit 6 (left) and bit 7 (right) for pair p < 128,
+  bit 8 and bit 9 for p >= 128. An update writes ``current_slot`` there when
+  it sets the dirty bit. The flush reads it for the write-back and clears it
+  with the dirty bit. The flush's state read widens from bits 5:0 of the word
+  to bits 9:0.
+- Cache lines and clean pinned nodes hold no epoch bit. Node fetches carry
+  none, because the block never recomputes a sibling.
+
+Because a swap waits for the jobs admitted before it, an update uses one
+slot for all of its new nodes, and a dirty pinned node keeps the slot that
+its update used even after later swaps.
+
+Key loads and the epoch swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A key arrives in a configuration packet of two beats. The header has
+register select 1 (slot 0) or 2 (slot 1) in bits 7:4, and the second beat
+carries the key. It goes through the block in these steps:
+
+1. The ingress decodes the header as a key-load command for the slot and the
+   next beat as a key beat. The key beat loads no lane's ``job_data`` copy.
+2. The dispatcher passes the command to the controller in order with the
+   admissions. It parks the key beat in its key register (``key_data``,
+   ``key_slot``, ``key_valid``) once the controller has queued the command,
+   as it does for a root. The register holds one key, so a later key beat
+   waits in the ingress, with ``s_axis_tready`` low, until it is free.
+3. The controller queues the key load like a flush. It runs once no entry
+   admitted before it remains and the key is parked. While it waits or
+   runs, the steps of later entries are held.
+4. It then sends one key request. The dispatcher takes it at once and, in
+   the next cycle, presents a key-load transfer on all four job buses
+   together: ``job_kind`` 2 (hold) with ``job_engine`` 7, ``job_epoch`` the
+   slot, ``job_data`` the key, and the other fields zero.
+5. Each lane writes the slot from its job register at the end of cycle
+   t + 1, t being the cycle of the transfer at the lane pins. A node that
+   follows on that lane starts at t + 3 or later and reads the new value.
+6. The load completes when the dispatcher takes the request, and later
+   steps may issue from the next cycle. In the cycle after the transfer the
+   dispatcher clears its key register and loads zero into the four
+   ``job_data`` copies, except a copy that another transfer loads then.
+
+The base does not issue ``job_engine`` 7, since ENGINES is 3, and the base
+lane ignores such a transfer, so the key load changes no lane pin.
+
+Either slot can be loaded, the current one too. Because a load waits for
+earlier jobs, no job in flight sees its key change. Leaf hashing and block
+beats of later jobs go on while a load waits, since only steps are held.
+
+The epoch swap is command 2. It is queued the same way, runs once no entry
+admitted before it remains, toggles ``current_slot`` and completes in that
+cycle. It changes nothing in the lanes. Key loads, swaps, flushes and
+configurations keep ingress order, with at most two queued at a time as in
+the base.
+
+Engines
+~~~~~~~
+
+- The lane carries ``job_epoch``, ``job_level`` and ``job_index`` through its
+  job register and operand stage with the other fields of a transfer.
+- At a node's start (the operand stage, t + 2) the engine loads
+  ``node_epoch``, ``node_level`` and ``node_index``. It holds them for both
+  blocks, until the node's result. ``node_epoch`` is the register that holds
+  the node's epoch bit.
+- Each engine selects its start value. For a node it is the key slot that
+  the epoch bit names, taken in the start cycle by the operand stage's bit
+  and afterwards by ``node_epoch``. For a leaf's first block it is
+  ``INITIAL_HASH``.
+- The start value replaces the constant ``INITIAL_HASH`` at the three places
+  that read it: the chaining-value select (``chain_value``, the non-round
+  input of the state register), the feed-forward select (``chain_base``) and
+  the round-0 h term of the precomputed h + K + W (``start_h``). The round
+  path into the state register is unchanged, and no register is added to the
+  round loop. There is no start register in the engine (DR-16).
+- At the start of the second block W14 of the padding block is formed from
+  ``node_level`` and ``node_index``. The leaf padding block is unchanged.
+- The paths from the key slots through the selects into the state register
+  and ``h_k_w`` are single-cycle paths with the whole period, timed as such.
+  A slot changes only in a key load, when no node that uses it is in
+  progress.
+
+A node still leaves the east port 134 cycles after its transfer.
+
+Reset, initialization and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register that a key passes through keeps it after ``rst_n``. Each is
+either cleared by ``rst_n`` or overwritten right after use:
+
+========== ================================ ================================= ==================================
+unit       register                         holds a key                       after ``rst_n``
+========== ================================ ================================= ==================================
+ingress    ``head_data``, ``skid_data``     from the key beat to the next     cleared by ``rst_n``
+                                            beat
+ingress    ``beat_data``                    until the next decoded beat       cleared by ``rst_n``
+dispatcher ``key_data``                     until the broadcast               cleared by ``rst_n``, and in the
+                                                                              cycle after the broadcast
+dispatcher ``job_data``, one copy a lane    in the cycle of the key transfer  cleared by ``rst_n``, and loaded
+                                                                              with zero in the cycle after
+lane       ``request_data``                 cycle t + 1                       loads the pins every cycle, so it
+                                                                              follows the copy
+lane       ``operand_data``                 cycle t + 2                       loads ``request_data`` every cycle
+lane       key slots 0 and 1                until the next load of the slot   cleared by ``rst_n``
+engine     ``state``, ``h_k_w``, ``own``    key-derived values during a node  overwritten by the walk node
+========== ================================ ================================= ==================================
+
+The key-load transfer has both operand sources 0, so the key does not reach
+the pass-through register or ``res_``. Keys do not enter a macro, and no
+egress message, status or result carries them.
+
+The initialization walk after each ``rst_n`` (256 cycles, with
+``s_axis_tready`` low, as in the base) also runs one node on each engine.
+The controller sends 12 node requests, one for each slot, with both operands
+from ``job_data``, which it drives with zero, ``job_epoch`` 0 (the cleared
+slot), level 0, index 0 and tag 7. The dispatcher spaces them like other
+nodes, so all results are back within about 230 cycles of the reset. The
+controller drops a computed result with tag 7, which the base never
+produces, and still takes a passed-through result with tag 7 as a root. Each engine's state, ``h_k_w`` and ``own`` then hold values
+derived from the zero key only (its ``own`` becomes the first check value
+above). The walk that follows a root configuration runs no such nodes.
+
+Scan shift reads all flops on the chains, the key slots and the registers
+above included. It can read no key once ``s_axis_tready`` has risen after a
+reset, until the next key load. The macros are not on the chains. A scan
+shift leaves the functional state undefined, so ``rst_n`` must follow it.
+
+Retiring a slot
+~~~~~~~~~~~~~~~
+
+A slot may be reloaded only when no node of the tree uses it. The block
+can't see DRAM, so this is a rule on the fabric, which knows each node's
+bit. At D = 12, to retire slot s after a swap has made the other slot
+current, all internal nodes must have been rewritten under the other slot.
+The fabric does this as follows:
+
+1. For each level-11 node whose path to the root still holds a node with
+   bit s, it sends an update of one of the node's two leaves with the leaf's
+   present data (new block equal to the old one). The update rewrites the
+   path from level 11 to the root under the current slot and sends
+   write-backs with the new bits for levels 9 to 11. This takes at most
+   2,048 updates, and fewer when traffic has already rewritten some paths
+   since the swap.
+2. It sends a flush, so that the DRAM copies of the pinned nodes and the
+   root carry their new bits.
+3. When no node in DRAM has bit s, it may load slot s.
+
+At other depths the same holds with the level-(D - 1) nodes, 2^(D - 1)
+updates at most.
+
+A fabric that breaks the rule gets FAIL verdicts, never a false PASS. A node
+computed under the old value of slot s can no longer be recomputed, so any
+job that recomputes one gets FAIL. A failing update writes nothing, and a
+failing pin fill leaves its pair invalid. Digests already held on chip stay
+correct, and jobs that compare before reaching such a node are not affected.
+Loading the old value into slot s again restores the tree.
+
+Internal interface changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ====== ==============================================
+signal                     width  change in the keyed revision
+========================== ====== ==============================================
+admit_epoch                4      new: header bits 19:16 of a verify or update,
+                                  or bit 16 of a pin fill in bit 0; kept with
+                                  the waiting header and in the in-flight entry
+command_kind               3      widened: 1 flush, 2 root configuration, 3 key
+                                  load, 4 epoch swap
+command_slot               1      new: the slot of a key load
+command_epoch              1      new: the root's bit of a root configuration
+key_parked                 1      new, dispatcher to controller: the key
+                                  register holds the key of the oldest key load
+request_key                1      new: the request is the key broadcast; the
+                                  dispatcher takes it in the cycle it is valid
+request_epoch              1      now driven, as in the key-select table above
+request_level              4      now read by the lanes
+request_index              12     now read by the lanes
+========================== ====== ==============================================
+
+Size
+~~~~
+
+We estimated the additions from the library's cell areas, with unscanned
+flops (0.2916 um2) as synthesis gives them, and measured against the frozen
+lane as at freeze (33,272 cells, 4,759 um2 of cells, 5,227 um2 with the
+staging macros, 43.9% of the 11,917.5 um2 core):
+
+================================ ====== ====== ===============================================
+item                             cells  um2    content
+================================ ====== ====== ===============================================
+key slots                        770    172    512 flops, a clear shared by both slots, one
+                                               clock gate a slot
+key selects                      768    101    256 bits in each engine
+start value                      0      72     wider gates in place of constant ones at
+                                               ``chain_value``, ``chain_base`` and ``start_h``
+engine node registers            102    22     ``node_epoch``, ``node_level`` and
+                                               ``node_index``, 17 flops an engine, with enables
+padding word W14                 48     4
+job register and operand stage   34     10     epoch, level and index
+key-load decode                  10     1
+total                            1,732  382    8.0% of the lane's cell area
+================================ ====== ====== ===============================================
+
+The keyed lane comes to about 5,609 um2 at synthesis, 47.1% of the frozen
+core, within the 47 to 48% that the outline was set for. The top grows by
+about 400 um2 of its own cells, mostly the clears of the ingress and
+``job_data`` registers, the key register and the header epoch bits, inside
+its frozen outline. The figures leave out the buffers that synthesis adds
+for the fan-out of each key slot to three engines. They are estimates until
+the keyed lane's synthesis and routed SS timing replace them.
