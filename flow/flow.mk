@@ -170,8 +170,10 @@ $(LANE_REPORTS)/%.timing: $(LANE_FINAL_DB) flow/constraints/tiller_lane.%.sdc fl
 
 # SIGN-OFF
 # The top's check of its levels reads the lane's run in its default folder.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_THREADS ?= $(TOOL_THREADS)
 lane-signoff: $(LANE_GDS)
-	signoff run signoff/tiller_lane.toml -j $(TOOL_THREADS) --out build/signoff/tiller_lane
+	signoff run signoff/tiller_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tiller_lane
 
 # ROUTED PICTURE
 lane-routed-image: $(LANE_FINAL_DEF)
@@ -396,7 +398,7 @@ top-routed-image: $(TOP_FINAL_DEF)
 # the same GDS and RTL, so make signoff runs the lane first.
 .PHONY: top-signoff
 top-signoff: $(TOP_GDS)
-	signoff run signoff/tiller_top.toml -j $(TOOL_THREADS) --out build/signoff/tiller_top
+	signoff run signoff/tiller_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tiller_top
 
 # TOP VIEWS
 # The top as a block for the chip: its LEF and a timing view for each
