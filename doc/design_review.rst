@@ -125,6 +125,30 @@ the design as built.
 |      |          | before a clock edge.          | release.                    |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 
+Found during closure
+--------------------
+
+One fault of the plan showed only when the top's mutants were scored on the
+finished design. It has no fix in this revision.
+
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| id   | severity | failing case                  | fix                         | covered by                  |
++======+==========+===============================+=============================+=============================+
+| CR-1 | moderate | One job per slot and one slot | None. The specification     | The top's synthesis report, |
+|      |          | per engine, so with ENGINES = | asks for 32 entries, and    | whose register list keeps   |
+|      |          | 3 only 12 of the table's 32   | the design, the mutant draw | 1,584 of the table's        |
+|      |          | entries can ever hold a job   | and the bar stay as they    | registers. The mutant run   |
+|      |          | (16 at four engines). Entries | are. The top's mutant score | of the top's sign-off, in   |
+|      |          | 12 to 31 keep 1,110 registers | stays under its bar for     | which 29 survives.          |
+|      |          | (34 an entry and 430 of the   | this reason                 |                             |
+|      |          | 496 age bits). A synthesis of | (``signoff/pending``).      |                             |
+|      |          | the top with a 12-entry table |                             |                             |
+|      |          | gave 25,038 cells against     |                             |                             |
+|      |          | 32,102. Mutant 29, the age    |                             |                             |
+|      |          | bit of entries 5 and 26, can  |                             |                             |
+|      |          | change no port.               |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+
 Keyed revision
 --------------
 
