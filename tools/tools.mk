@@ -32,7 +32,7 @@ define run_layout
 	mkdir -p $(call layout_results,$(3),$(2))
 	cp -p $(4) $(call layout_results,$(3),$(2))/1_2_yosys.v
 	cp -p $(5) $(call layout_results,$(3),$(2))/1_2_yosys.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  -o $(call layout_results,$(3),$(2))/1_2_yosys.v \
 	  -o $(call layout_results,$(3),$(2))/1_2_yosys.sdc \
