@@ -156,7 +156,7 @@ $(LANE_FINAL_DEF): $(LANE_FINAL_DB)
 
 $(LANE_GDS): $(LANE_FINAL_DEF)
 	rm -f $(LANE_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_LAYOUT) \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_LAYOUT) \
 	  do-gds > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; exit 1; }
 	cp $(LANE_RESULTS)/6_final.gds $@
 
@@ -375,7 +375,7 @@ $(TOP_FINAL_DEF): $(TOP_FINAL_DB)
 
 $(TOP_GDS): $(TOP_FINAL_DEF) $(LANE_GDS)
 	rm -f $(TOP_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_LAYOUT) \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_LAYOUT) \
 	  ADDITIONAL_GDS=$(abspath $(LANE_GDS)) do-gds > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.gds $@
 
