@@ -4,9 +4,11 @@ ifndef TOOL_THREADS
 include tools/tools.mk
 endif
 
+# RTL_ROOT names the folder that holds rtl/: the checkout itself, or the
+# patched copy of a revision built by an ECO.
 LANE_BUILD := build/lane
-LANE_RTL ?= rtl/tiller_pkg.sv rtl/common/tiller_clock_gate.sv rtl/common/tiller_regfile_64x64.sv \
-	$(sort $(wildcard rtl/lane/*.sv))
+LANE_RTL ?= $(RTL_ROOT)rtl/tiller_pkg.sv $(RTL_ROOT)rtl/common/tiller_clock_gate.sv \
+	$(RTL_ROOT)rtl/common/tiller_regfile_64x64.sv $(sort $(wildcard $(RTL_ROOT)rtl/lane/*.sv))
 LANE_NETLIST := $(LANE_BUILD)/synth/tiller_lane.v
 LANE_SDC := flow/constraints/tiller_lane.func.sdc
 LANE_CONSTRAINTS := $(wildcard flow/constraints/tiller_lane.*.sdc)
@@ -172,8 +174,9 @@ $(LANE_REPORTS)/%.timing: $(LANE_FINAL_DB) flow/constraints/tiller_lane.%.sdc fl
 # The top's check of its levels reads the lane's run in its default folder.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= $(TOOL_THREADS)
+LANE_SIGNOFF_CONFIG ?= signoff/tiller_lane.toml
 lane-signoff: $(LANE_GDS)
-	signoff run signoff/tiller_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tiller_lane
+	signoff run $(LANE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF_OUT)
 
 # ROUTED PICTURE
 lane-routed-image: $(LANE_FINAL_DEF)
@@ -206,7 +209,7 @@ $(LANE_VIEWS)/tiller_lane.lef: $(LANE_FINAL_DEF) $(LANE_CONSTRAINTS) flow/script
 # Two cores, since it runs beside the layout steps in CI.
 EARLY_THREADS ?= 2
 lane-early: $(LANE_PLACED_DEF)
-	signoff run signoff/tiller_lane.toml -j $(EARLY_THREADS) --early $(LANE_PLACED_DEF) --out build/signoff/tiller_lane.early
+	signoff run $(LANE_SIGNOFF_CONFIG) -j $(EARLY_THREADS) --early $(LANE_PLACED_DEF) --out $(LANE_SIGNOFF_OUT).early
 
 # EQUIVALENCE
 lane-eqcheck: $(LANE_PLACED_DEF)
@@ -282,7 +285,8 @@ lane-image: $(LANE_PLACED_DEF)
 # The top is built on the placed lane: its LEF and timing views stand in for
 # the four lane instances.
 TOP_BUILD := build/top
-TOP_RTL ?= rtl/tiller_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(RTL_ROOT)rtl/tiller_pkg.sv $(sort $(wildcard $(RTL_ROOT)rtl/common/*.sv)) \
+	$(sort $(wildcard $(RTL_ROOT)rtl/top/*.sv))
 TOP_NETLIST := $(TOP_BUILD)/synth/tiller_top.v
 TOP_SDC := flow/constraints/tiller_top.func.sdc
 TOP_CONSTRAINTS := $(wildcard flow/constraints/tiller_top.*.sdc)
@@ -334,7 +338,7 @@ top-floorplan-check: $(TOP_PLACED_DEF)
 	  status=$$?; grep -E '^(ok|FAIL|floorplan check)' $(TOP_BUILD)/check_floorplan.log; exit $$status
 
 top-early: $(TOP_PLACED_DEF)
-	signoff run signoff/tiller_top.toml -j $(EARLY_THREADS) --early $(TOP_PLACED_DEF) --out build/signoff/tiller_top.early
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(EARLY_THREADS) --early $(TOP_PLACED_DEF) --out $(TOP_SIGNOFF_OUT).early
 
 # The top's floorplan check on a bad input, for checks-fail.
 top-floorplan-check-fails: $(TOP_PLACED_DEF)
@@ -397,8 +401,9 @@ top-routed-image: $(TOP_FINAL_DEF)
 # Its check of the levels reads the lane's run, which must have passed on
 # the same GDS and RTL, so make signoff runs the lane first.
 .PHONY: top-signoff
+TOP_SIGNOFF_CONFIG ?= signoff/tiller_top.toml
 top-signoff: $(TOP_GDS)
-	signoff run signoff/tiller_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tiller_top
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 
 # TOP VIEWS
 # The top as a block for the chip: its LEF and a timing view for each
