@@ -128,8 +128,9 @@ the design as built.
 Found during closure
 --------------------
 
-One fault of the plan showed only when the top's mutants were scored on the
-finished design. It has no fix in this revision.
+Two faults showed only on the finished design: one when the top's mutants
+were scored, one when the keyed RTL was run on the base's random stream.
+Neither has a fix in the frozen RTL.
 
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | id   | severity | failing case                  | fix                         | covered by                  |
@@ -147,6 +148,21 @@ finished design. It has no fix in this revision.
 |      |          | 32,102. Mutant 29, the age    |                             |                             |
 |      |          | bit of entries 5 and 26, can  |                             |                             |
 |      |          | change no port.               |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2 | serious  | Jobs in flight, then three    | None in the frozen RTL. The | No run of the benches. The  |
+|      |          | flushes, then the rest of an  | interface note adds a       | breaking stream was run     |
+|      |          | earlier job's packets. The    | fabric rule: a third flush  | once, on a copy of the top  |
+|      |          | block queues two commands,    | or configuration is sent    | bench outside the           |
+|      |          | and both wait for the earlier | only after every packet of  | repository, against the     |
+|      |          | jobs. The third is held in    | the jobs before the first   | base RTL.                   |
+|      |          | the ingress with              | waiting one. The keyed      |                             |
+|      |          | s_axis_tready low, so the     | revision counts key loads   |                             |
+|      |          | beats behind it never arrive  | and swaps too.              |                             |
+|      |          | and no job is admitted again. |                             |                             |
+|      |          | Seen on a copy of the random  |                             |                             |
+|      |          | run with its reserved swaps   |                             |                             |
+|      |          | sent as flushes (seed 11: 48  |                             |                             |
+|      |          | jobs never admitted).         |                             |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 
 Keyed revision

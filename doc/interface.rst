@@ -136,6 +136,10 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
   completed.
 - A job in the same level-8 subtree as an earlier update is sent only after
   that update's verdict.
+- At most two flushes and configurations wait at a time, each for the jobs
+  sent before it. A third is sent only after every packet of the jobs sent
+  before the first of the two, because the block holds the third, with
+  ``s_axis_tready`` low, until the first has completed.
 
 A block beat for a slot whose staging is full, and a beat that the block
 cannot take for any other reason, is held off with ``s_axis_tready`` low.
@@ -542,6 +546,8 @@ base rule on a configuration that follows another.
 
 - A configuration, key load or epoch swap that follows another of these is
   sent only after every packet of the jobs sent before that earlier one.
+- The base rule on a third waiting flush or configuration counts key loads
+  and epoch swaps too.
 - After each ``rst_n`` both slots are loaded again, followed by an epoch
   swap if slot 1 was current, before any verify, update or pin fill
   (Integration notes, section Keys after reset).
