@@ -134,12 +134,12 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
   parks one root digest at a time and holds the later configuration's root
   beat, with ``s_axis_tready`` low, until the earlier configuration has
   completed.
-- A job in the same level-8 subtree as an earlier update is sent only after
-  that update's verdict.
 - At most two flushes and configurations wait at a time, each for the jobs
   sent before it. A third is sent only after every packet of the jobs sent
   before the first of the two, because the block holds the third, with
   ``s_axis_tready`` low, until the first has completed.
+- A job in the same level-8 subtree as an earlier update is sent only after
+  that update's verdict.
 
 A block beat for a slot whose staging is full, and a beat that the block
 cannot take for any other reason, is held off with ``s_axis_tready`` low.
