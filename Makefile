@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/signoff/checks.mk
 include flow/signoff/simulation.mk
 include model/model.mk
+include eco/keyed.mk
 
 # The protocol models need the Murphi compiler from Debian's rumur package.
 .PHONY: model-tools
