@@ -199,15 +199,16 @@ to the keyed levels' runs, and are to be written from the specification.
 |      |          | ran the node, all of them     | risen.                      |                             |
 |      |          | scan flops.                   |                             |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
-| DR-16| moderate | A start register in each      | No start register. The      | Keyed lane synthesis, its   |
-|      |          | engine (3 x 256 flops) and    | selected key slot replaces  | utilization against about   |
-|      |          | the 512 key-slot flops took   | ``INITIAL_HASH`` at the     | 48%, and the keyed lane's   |
-|      |          | about 373 um2, 7.8% of the    | chaining-value,             | routed timing at SS.        |
-|      |          | frozen lane's 4,759 um2 of    | feed-forward and round-0 h  |                             |
-|      |          | cells, before any select.     | selects, so the round loop  |                             |
-|      |          | With the selects and node     | is unchanged and 768 flops  |                             |
-|      |          | registers the lane came to    | a lane are saved (estimate  |                             |
-|      |          | about 48.6% at synthesis.     | 47.1%).                     |                             |
+| DR-16| moderate | A start register in each      | No start register. One      | The keyed lane's synthesis: |
+|      |          | engine (3 x 256 flops) and    | start-key select next to    | 46.8% of the frozen core.   |
+|      |          | the 512 key-slot flops took   | the slots feeds the         | Its routed timing at SS. A  |
+|      |          | about 373 um2, 7.8% of the    | engines' chaining-value and | first version with a key    |
+|      |          | frozen lane's 4,759 um2 of    | round-0 h selects in place  | select in each engine did   |
+|      |          | cells, before any select.     | of INITIAL_HASH, and own    | not route                   |
+|      |          | With the selects and node     | holds the first block's     | (keyed_lane_route_1).       |
+|      |          | registers the lane came to    | feed-forward base, so the   |                             |
+|      |          | about 48.6% at synthesis.     | round loop is unchanged and |                             |
+|      |          |                               | 768 flops a lane are saved. |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | DR-17| moderate | The keyed layout was to start | The floorplan scripts apply | The ``[frozen]`` check of   |
 |      |          | from the base's floorplan     | the frozen outline, pin     | the keyed sign-off runs     |

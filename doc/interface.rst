@@ -643,8 +643,6 @@ Timing rules for the key load:
 
 - The slot holds the new value from t + 2, so a node at t + 1 or later uses
   it.
-- A key load of slot e must not come from t to t + 133 after a node with
-  ``job_epoch`` e at t.
 - The rule on holds after a read of the held register does not apply to it.
 
 After ``rst_n`` both key slots are zero. The top's initialization walk sends

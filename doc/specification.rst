@@ -267,9 +267,9 @@ top      274.806 x 360.450 um   99,054 um2   its columns: west region
                                              tag array and FIFO
 ======== ====================== ============ ===============================
 
-- The keyed revision adds about 8% to the lane's cell area, mostly in the
-  key slots and the engines' key selects, which takes the lane from 43.9%
-  to about 47.1% of the same core (section Keyed revision). It adds no lane
+- The keyed revision adds about 7% to the lane's cell area, mostly in the
+  key slots and their start-key select, which takes the lane from 43.9%
+  to 46.8% of the same core at synthesis (section Keyed revision). It adds no lane
   pin, because the job bus already carries ``job_epoch``, ``job_level`` and
   ``job_index``.
 - At the top the keyed revision uses the command and configuration codes
@@ -568,26 +568,32 @@ Engines
 
 - The lane carries ``job_epoch``, ``job_level`` and ``job_index`` through its
   job register and operand stage with the other fields of a transfer.
-- At a node's start (the operand stage, t + 2) the engine loads
-  ``node_epoch``, ``node_level`` and ``node_index``. It holds them for both
-  blocks, until the node's result. ``node_epoch`` is the register that holds
-  the node's epoch bit.
-- Each engine selects its start value. For a node it is the key slot that
-  the epoch bit names, taken in the start cycle by the operand stage's bit
-  and afterwards by ``node_epoch``. For a leaf's first block it is
-  ``INITIAL_HASH``.
-- The start value replaces the constant ``INITIAL_HASH`` at the three places
-  that read it: the chaining-value select (``chain_value``, the non-round
-  input of the state register), the feed-forward select (``chain_base``) and
-  the round-0 h term of the precomputed h + K + W (``start_h``). The round
-  path into the state register is unchanged, and no register is added to the
-  round loop. There is no start register in the engine (DR-16).
+- The key slots (``u_key_slots``) select the start key once for the lane,
+  by the operand stage's epoch bit of the node that starts (t + 2), and
+  drive it to the three engines on one 256-bit bus (``start_key``). The bus
+  is zero in a cycle without a node start. Only one node can start in a lane
+  in a cycle, since one transfer a cycle comes through the operand stage.
+- At a node's start the engine loads ``node_level`` and ``node_index`` and
+  holds them for both blocks, until the node's result.
+- The start key replaces the constant ``INITIAL_HASH`` at the chaining-value
+  select (``chain_value``, the non-round input of the state register) and
+  at the round-0 h term of the precomputed h + K + W (``start_h``). It is
+  also written into ``own`` at the start, and the first block's
+  feed-forward takes its base from ``own`` (``chain_base``), as a leaf's
+  later blocks do. Nothing reads the old ``own`` after the start cycle,
+  because the node's operands are taken into the message in that cycle and
+  the next job that reads ``own`` comes after the node's result. The round
+  path into the state register is unchanged, and no register is added to
+  the round loop or to the engine (DR-16).
 - At the start of the second block W14 of the padding block is formed from
   ``node_level`` and ``node_index``. The leaf padding block is unchanged.
-- The paths from the key slots through the selects into the state register
-  and ``h_k_w`` are single-cycle paths with the whole period, timed as such.
-  A slot changes only in a key load, when no node that uses it is in
-  progress.
+- The paths from the key slots and the operand stage's epoch bit through the
+  start-key select into ``state``, ``own`` and ``h_k_w`` are single-cycle
+  paths with the whole period, timed as such. A node reads its slot only in
+  its start cycle.
+- The first version of this design selected the key in each engine, which
+  kept both slots on 512 nets over the engines and 768 selects in them, and
+  did not route (run keyed_lane_route_1).
 
 A node still leaves the east port 134 cycles after its transfer.
 
@@ -611,11 +617,18 @@ lane       ``request_data``                 cycle t + 1                       lo
                                                                               follows the copy
 lane       ``operand_data``                 cycle t + 2                       loads ``request_data`` every cycle
 lane       key slots 0 and 1                until the next load of the slot   cleared by ``rst_n``
-engine     ``state``, ``h_k_w``, ``own``    key-derived values during a node  overwritten by the walk node
+lane       ``start_key`` (a bus)            only in a node's start cycle      zero without a node start
+engine     ``own``                          the raw key from a node's start   overwritten by the walk node
+                                            to the end of its first block
+engine     ``state``, ``h_k_w``             key-derived values during a node  overwritten by the walk node
+lane       pass-through register            may copy ``own`` while a held     follows its inputs after the
+                                            field names it                    walk
 ========== ================================ ================================= ==================================
 
-The key-load transfer has both operand sources 0, so the key does not reach
-the pass-through register or ``res_``. Keys do not enter a macro, and no
+The key-load transfer has both operand sources 0, so the loaded key does not
+reach the pass-through register. The pass-through register can copy ``own``
+while a node's first block runs, but it reaches ``res_`` only with a pass
+result, which never comes from an engine in that state. Keys do not enter a macro, and no
 egress message, status or result carries them.
 
 The initialization walk after each ``rst_n`` (256 cycles, with
@@ -699,21 +712,23 @@ item                             cells  um2    content
 ================================ ====== ====== ===============================================
 key slots                        770    172    512 flops, a clear shared by both slots, one
                                                clock gate a slot
-key selects                      768    101    256 bits in each engine
+key select                       256    34     one start-key select for the lane, in the
+                                               key slots
 start value                      0      72     wider gates in place of constant ones at
-                                               ``chain_value``, ``chain_base`` and ``start_h``
-engine node registers            102    22     ``node_epoch``, ``node_level`` and
-                                               ``node_index``, 17 flops an engine, with enables
+                                               ``chain_value``, ``start_h`` and the write of
+                                               ``own``
+engine node registers            96     21     ``node_level`` and ``node_index``, 16 flops an
+                                               engine, with enables
 padding word W14                 48     4
 job register and operand stage   34     10     epoch, level and index
 key-load decode                  10     1
-total                            1,732  382    8.0% of the lane's cell area
+total                            1,214  314    6.6% of the lane's cell area
 ================================ ====== ====== ===============================================
 
-The keyed lane comes to about 5,609 um2 at synthesis, 47.1% of the frozen
-core, within the 47 to 48% that the outline was set for. The top grows by
-about 400 um2 of its own cells, mostly the clears of the ingress and
-``job_data`` registers, the key register and the header epoch bits, inside
-its frozen outline. The figures leave out the buffers that synthesis adds
-for the fan-out of each key slot to three engines. They are estimates until
-the keyed lane's synthesis and routed SS timing replace them.
+The table is an estimate from cell areas. The flow's synthesis of the
+keyed lane (``make keyed-lane-synth``) gave 34,958 cells and 5,571.8 um2
+with the staging macros, 46.8% of the frozen core, within the 47 to 48%
+that the outline was set for. The
+top grows by about 300 um2 of its own cells, mostly the clears of the
+ingress and ``job_data`` registers, the key register and the header epoch
+bits, inside its frozen outline.
