@@ -62,11 +62,13 @@ scan ports          shift    3 ns each way at 10 ns
 
 The budgets count from the mean clock arrival at the top's own registers,
 as the block's sign-off times them with the lanes as hardened blocks. The
-lanes' registers see clk about 18 ps earlier on average, so against the mean
-of all registers, lanes included, ``s_axis_tready`` has 12 ps less than its
-budget at SS and the ``s_axis_`` inputs need 17 ps more hold at FF (flat
-timing on run ``top_route_6``). The block's timing views carry the real
-arrivals.
+top's tree brings the lanes' registers to the same mean, so the budgets
+hold against the mean over all registers too: flat, the ``s_axis_`` inputs
+keep +25.7 ps of setup at SS and the inputs +11.0 ps of hold at FF (run
+``clean_signoff_1``). The mean clock insertion from ``clk`` over all
+registers is 591.4 ps at SS and 362.8 ps at FF, and every register that
+takes or drives a lane port lies within 37.1 ps of it. The block's timing
+views carry the real arrivals.
 
 Fabric behaviour
 ----------------
@@ -119,6 +121,9 @@ file                           content
 ``NAME.lef``                   the abstract, with its pins and obstructions
 ``NAME_SS.lib``, ``_TT``,      timing views, one corner per session, written
 ``_FF``                        without a driving cell on the inputs
+``tiller_lane_SS.latency``,    the lane's clock arrival at its registers
+``_TT``, ``_FF``               from its clock pin, min, mean and max, which
+                               the top's tree balances against
 ``NAME.v``                     the final netlist
 ``NAME.spef``                  extracted parasitics (the kit has one rule set,
                                so one SPEF serves every corner)
@@ -126,4 +131,7 @@ file                           content
 ``NAME.shift.sdc``             them
 ============================== ==============================================
 
-The chip sets its own driving cells and loads on the block's ports.
+The chip sets its own driving cells and loads on the block's ports. The
+views of run ``clean_signoff_1`` are those of the base revision. The keyed
+revision's go to ``build/keyed/handoff`` (``make keyed-handoff``), once it
+has been signed off.

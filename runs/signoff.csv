@@ -1,33 +1,33 @@
 name,figure,value
 tiller_lane,bench_node_latency_cycles,134
-tiller_lane,cell_area_um2,5679.7
+tiller_lane,cell_area_um2,5662.52
 tiller_lane,core_area_um2,11917.5
 tiller_lane,die_area_um2,12422.3
 tiller_lane,excepted_endpoints,0
 tiller_lane,exceptions,1
-tiller_lane,hold_slack_ns,0.005379
+tiller_lane,hold_slack_ns,0.006726
 tiller_lane,period_ns,1.111
-tiller_lane,power_mw,33.8439
-tiller_lane,setup_slack_ns,0.057089
+tiller_lane,power_mw,33.7541
+tiller_lane,setup_slack_ns,0.042379
 tiller_lane,synth_cells,33272
 tiller_lane,timed_endpoints,34426
-tiller_lane,wire_length_um,358356
+tiller_lane,wire_length_um,354158
 tiller_top,bench_block_bytes,147456
 tiller_top,bench_compressions,2340
 tiller_top,bench_engines,12
 tiller_top,bench_workload_cycles,12907
 tiller_top,block_gbytes_per_s,10.282
-tiller_top,cell_area_um2,6548.37
+tiller_top,cell_area_um2,6436.47
 tiller_top,core_area_um2,96328.2
 tiller_top,die_area_um2,99053.8
 tiller_top,engine_occupancy,0.982025
 tiller_top,excepted_endpoints,80
 tiller_top,exceptions,13
-tiller_top,hold_slack_ns,0.007519
+tiller_top,hold_slack_ns,0.008124
 tiller_top,max_delays_ns,1
 tiller_top,period_ns,1.111
 tiller_top,power_mw,193.798
-tiller_top,setup_slack_ns,0.038662
+tiller_top,setup_slack_ns,0.03245
 tiller_top,synth_cells,32092
 tiller_top,timed_endpoints,38426
-tiller_top,wire_length_um,1.19364e+06
+tiller_top,wire_length_um,1.21157e+06

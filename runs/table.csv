@@ -32,3 +32,9 @@ lane_route_7,tiller_lane (0.312 um M5 straps),6 final and GDS (SIGNOFF PASS),clk
 top_route_10,tiller_top (M8 pairs over the lanes' middles; DRC-clean stacks),6 final and GDS (ir only: PASS 1.41%),clk,35.3 (flow SS),0.0,7.4 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_11,tiller_top (bottom M8 pair; wider FIFO straps),6 final and GDS (own drop analysis only),clk,17.2 (flow SS),0.0,7.8 (flow FF),not recorded,0 (router),not recorded,not recorded,274.8 x 360.5
 top_route_12,tiller_top (west M5 pair),6 final and GDS (sign-off OPEN: mutants),clk,38.7 (sign-off SS),0.0,7.5 (sign-off FF),not recorded,0 (drc; router 0),6548.4,not recorded,274.8 x 360.5
+top_route_13,tiller_top (lanes balanced on the tree by their registers' mean),6 final and GDS (slack electrical clocks only: PASS),clk,32.5 (sign-off SS),0.0,8.1 (sign-off FF),0 (real tracks),0 (router),6436.5,71.1,274.8 x 360.5
+clean_signoff_1,tiller_lane (make signoff from a clean checkout of df7fb3c),6 final and GDS (SIGNOFF PASS),clk,42.4 (sign-off SS),0.0,6.7 (sign-off FF),0 (real tracks),0 (drc; router 0),5662.5,51.8,156.5 x 79.4
+clean_signoff_1,tiller_top (make signoff from a clean checkout of df7fb3c),6 final and GDS (SIGNOFF OPEN: mutants),clk,32.5 (sign-off SS),0.0,8.1 (sign-off FF),0 (real tracks),0 (drc; router 0),6436.5,71.1,274.8 x 360.5
+keyed_lane_route_1,tiller_lane keyed (key select in each engine),5_1 global route (failed: congestion over the engines),clk,not reached,not reached,not reached,46% of the die over capacity,not reached,not recorded,54.8 placed,156.5 x 79.4
+keyed_lane_route_2,tiller_lane keyed (one start-key bus),6 final and GDS,clk,27.2 (flow SS),0.0,5.6 (flow FF),0 (real tracks),0 (router),not recorded,53.6 placed,156.5 x 79.4
+keyed_top_route_1,tiller_top keyed (on keyed_lane_route_2),6 final and GDS,clk,41.6 (flow SS),0.0,7.0 (flow FF),0 (real tracks),0 (router),not recorded,not recorded,274.8 x 360.5

@@ -1,0 +1,37 @@
+keyed_lane_route_2
+==================
+
+The keyed lane with one start-key bus (``eco/keyed/rtl.patch`` of commit
+``ab060cd``), built by ``make keyed-lane-final`` in the base lane's frozen
+floorplan. The key slots now select the start key once, next to the slots,
+and the engines read it only in their start cycle, so that the 512 slot
+nets and 768 selects of keyed_lane_route_1 are off the engine regions.
+
+It routed clean in 7 min from synthesis to GDS.
+
+============================== ============== ============== ==============
+figure                         lane_route_7   keyed 1        keyed 2
+============================== ============== ============== ==============
+synthesized cells              33,272         35,786         34,958
+synthesized utilization        43.9%          47.8%          46.8%
+crowded gcell edges at global  1,342, all     not routed     6,577, all
+route (after repair)           with free                     with free
+                               tracks                        tracks
+setup at SS, flow, func        +42.4 ps       not reached    +27.2 ps
+hold at FF, flow, func         +6.7 ps        not reached    +5.6 ps
+router violations              0              not reached    0
+============================== ============== ============== ==============
+
+The lane_route_7 column gives its sign-off figures for setup and hold.
+
+The floorplan check passed every item but one: every pin is as at RTL
+freeze, the outline as frozen, the macros, regions, chains and layers as in
+the base. It fails on utilization at synthesis, 46.8% against the keyed
+target of 48% with our check's 1 point of tolerance. The start-key bus
+needs 256 selects where the first version had 768, and no epoch register
+in the engines, so the lane came out smaller than the plan's 47 to 48%. The
+outline is frozen and no cell is added to reach a size, so this stays a
+listed miss (``signoff/pending``). Placed, the lane fills 53.6% of its rows
+(50.4% in the base). The lane's views
+give a mean clock arrival of 287.9 ps at its 7,307 registers at SS
+(280.3 ps at the base lane's 6,713).
