@@ -35,3 +35,21 @@ listed miss (``signoff/pending``). Placed, the lane fills 53.6% of its rows
 (50.4% in the base). The lane's views
 give a mean clock arrival of 287.9 ps at its 7,307 registers at SS
 (280.3 ps at the base lane's 6,713).
+
+A sign-off run of the layout checks alone (``--only`` without the bench,
+coverage, mutants, gate simulation, power and IR, run
+``build/signoff/lane_keyed.layout``, 25 min on 4 threads) passed 21
+checks, among them frozen (pins, pin order and outline as in lane_route_7),
+equivalence, LVS, DRC (0 markers beyond stock on 36 of 128 windows),
+routing and slack::
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR goals        2 of 3 items passed
+         error bench_max_node_latency_cycles: this run measured no figure bench_max_node_latency_cycles
+   figures: synth_cells=34958 cell_area_um2=6138.4 setup_slack_ns=0.036422 hold_slack_ns=0.005611
+
+Its goal on node latency needs the bench, which this run left out, so the
+run ends SIGNOFF FAIL on that item alone. Setup is +36.4 ps at SS and hold
++5.6 ps at FF by the sign-off command's extraction.

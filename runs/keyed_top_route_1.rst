@@ -24,5 +24,18 @@ crowded gcell edges after repair 1,370, all with  1,502, all with
 router violations                0                0
 ================================ ================ ================
 
-Not run: the keyed top's sign-off, which needs the keyed testbench, and
-our checks across the keyed levels.
+A sign-off run of the layout checks alone (without DRC, the bench,
+coverage, mutants, gate simulation, power and IR, run
+``build/signoff/top_keyed.layout``, 32 min on 6 threads) passed 20 checks,
+among them frozen (pins, pin order and outline as in top_route_13),
+equivalence, LVS, routing, clocks and slack::
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   ERROR goals        2 of 4 items passed
+   figures: synth_cells=33428 cell_area_um2=6514.7 setup_slack_ns=0.06641 hold_slack_ns=0.006898
+
+The goals on engine occupancy need the workload run of the bench, which
+this run left out. Setup is +66.4 ps at SS and hold +6.9 ps at FF by the
+sign-off command's extraction. Not run: the keyed top's DRC, bench and the
+rest of a whole sign-off run, and our checks across the keyed levels.
