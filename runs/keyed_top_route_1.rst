@@ -39,3 +39,26 @@ The goals on engine occupancy need the workload run of the bench, which
 this run left out. Setup is +66.4 ps at SS and hold +6.9 ps at FF by the
 sign-off command's extraction. Not run: the keyed top's DRC, bench and the
 rest of a whole sign-off run, and our checks across the keyed levels.
+
+Our checks across the keyed levels, run on the outputs of those two
+layout-check runs (``build/signoff-checks/keyed``)::
+
+   PASS flat timing func SS: worst setup +36.0 ps (clk), worst hold +15.5 ps (clk)
+   FAIL hold  port inputs       -6.0 ps  s_axis_tdata[114] -> u_ingress.skid_data[114]$_SDFFE_PP0P_/D
+   FAIL flat timing func FF: 1 failures, worst setup +353.3 ps (clk), worst hold +5.6 ps (clk)
+   PASS clock tree func SS: worst port register offset from the mean 24.9 ps, limit 55.55 ps
+   PASS clock tree func FF: worst port register offset from the mean 24.2 ps, limit 55.55 ps
+   PASS SLVT share: 0 failures, whole design 6.8 %, limit 28 %
+   PASS utilization: synthesized 46.8 % (bar 48 +/- 1.5 %), final layout 55.8 % (reported)
+   PASS channels: 8.00 to 10.04 um, limit 12 um
+   PASS scan shift tiller_top: 8 chains of 4557 4580 4557 4562 4557 4557 4562 4557 flops
+   PASS reset states tiller_top netlist: s_axis_tready, m_axis_tvalid and m_axis_tlast known
+
+The flat miss is the hold of the ingress inputs at FF against the mean over
+all levels. At FF the keyed top's own registers come 5 ps after that mean
+(302.7 ps against 297.5 ps), since the lanes were balanced at SS, so an
+input whose budget holds against the top's own mean (+6.9 ps at the
+top's sign-off) misses by 6.0 ps flat. The keyed top's tree stage or its
+hold repair of the ingress inputs has to take this up in the next keyed top
+layout (``signoff/pending``). The IR split was not run, since the IR check
+was left out of both runs.

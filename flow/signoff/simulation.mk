@@ -9,7 +9,7 @@ SIMULATION_NETLIST_tiller_top = $(TOP_SIGNOFF_OUT)/layout/final.v
 SIMULATION_BLOCKS_tiller_lane :=
 SIMULATION_BLOCKS_tiller_top := tiller_lane
 SIMULATION_RTL_tiller_lane = $(LANE_RTL)
-SIMULATION_RTL_tiller_top = rtl/tiller_pkg.sv $(filter-out rtl/tiller_pkg.sv,$(sort $(LANE_RTL) $(TOP_RTL)))
+SIMULATION_RTL_tiller_top = $(RTL_ROOT)rtl/tiller_pkg.sv $(filter-out $(RTL_ROOT)rtl/tiller_pkg.sv,$(sort $(LANE_RTL) $(TOP_RTL)))
 
 # CELL MODELS
 # The kit's models are of its RVT cells only. LVT and SLVT cells have the
