@@ -36,16 +36,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=leaf",
-      "+test=node",
-      "+test=pass",
-      "+test=corners",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=leaf +keyed",
+      "+test=node +keyed",
+      "+test=pass +keyed",
+      "+test=corners +keyed",
+      "+test=key +keyed",
+      "+test=random +seed=1 +keyed",
+      "+test=random +seed=2 +keyed",
+      "+test=random +seed=3 +keyed",
+      "+test=random +seed=4 +keyed",
+      "+test=reset +seed=1 +keyed",
+      "+test=reset +seed=2 +keyed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,18 +69,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=mixed +seed=2",
-      "+test=reset_core +seed=3 +sweep=8",
-      "+test=reset_cache +seed=4 +sweep=8 +cclk_ns=0.993",
-      "+test=reset_both +seed=5 +sweep=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure +seed=6",
-      "+test=forged +seed=7",
-      "+test=pinfill +seed=8",
-      "+test=race +seed=9",
-      "+test=flush_root +seed=10",
-      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=config_pair +seed=12"
+      "+test=workload +seed=1 +keyed",
+      "+test=mixed +seed=2 +keyed",
+      "+test=reset_core,reset_key +seed=3 +sweep=8 +keyed",
+      "+test=reset_cache +seed=4 +sweep=8 +cclk_ns=0.993 +keyed",
+      "+test=reset_both +seed=5 +sweep=5 +verilator+rand+reset+2 +verilator+seed+5 +keyed",
+      "+test=backpressure +seed=6 +keyed",
+      "+test=forged,epoch_flip +seed=7 +keyed",
+      "+test=pinfill,epoch_mix +seed=8 +keyed",
+      "+test=race,key_order +seed=9 +keyed",
+      "+test=flush_root +seed=10 +keyed",
+      "+test=random,slot_retire +seed=11 +verilator+rand+reset+2 +verilator+seed+11 +keyed",
+      "+test=config_pair +seed=12 +keyed"
     ]
   },
   "spec": "doc/interface.rst",
