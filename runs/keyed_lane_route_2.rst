@@ -53,3 +53,31 @@ routing and slack::
 Its goal on node latency needs the bench, which this run left out, so the
 run ends SIGNOFF FAIL on that item alone. Setup is +36.4 ps at SS and hold
 +5.6 ps at FF by the sign-off command's extraction.
+
+Whole sign-off run
+------------------
+
+With the keyed bench (``eco/keyed/tb.patch`` of commit ``54ee5a8``), the
+whole sign-off run of the keyed lane (``build/signoff/tiller_lane_keyed``,
+22 min on 8 threads) passed 29 checks and failed only ``record``, because
+``runs/signoff.csv`` had no row for the keyed lane yet::
+
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed (29 of 30, 20 of 20 control)
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed (drop/VDD 0.64914 %, drop/VSS 0.58214 %)
+   PASS  drc          3 of 3 items passed (38811 markers in 8 stock rules, not judged)
+   PASS  goals        3 of 3 items passed (latency 134, die area 12422 um2)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for tiller_lane_keyed: run once with --record, and commit it
+   SIGNOFF FAIL tiller_lane_keyed (not signed off): 29 passed; failed: record
+
+Figures: 34,958 synthesized cells, 6,138.4 um2 of cells, setup +36.4 ps
+at SS, hold +5.6 ps at FF, power 34.6 mW on the keyed leaf run (33.8 mW
+in the base). The run was then repeated with ``--record`` (22 min), which
+wrote the keyed lane's rows into ``runs/signoff.csv``::
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tiller_lane_keyed: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -12,6 +12,19 @@ tiller_lane,setup_slack_ns,0.042379
 tiller_lane,synth_cells,33272
 tiller_lane,timed_endpoints,34426
 tiller_lane,wire_length_um,354158
+tiller_lane_keyed,bench_node_latency_cycles,134
+tiller_lane_keyed,cell_area_um2,6138.37
+tiller_lane_keyed,core_area_um2,11917.5
+tiller_lane_keyed,die_area_um2,12422.3
+tiller_lane_keyed,excepted_endpoints,0
+tiller_lane_keyed,exceptions,1
+tiller_lane_keyed,hold_slack_ns,0.005611
+tiller_lane_keyed,period_ns,1.111
+tiller_lane_keyed,power_mw,34.5544
+tiller_lane_keyed,setup_slack_ns,0.036422
+tiller_lane_keyed,synth_cells,34958
+tiller_lane_keyed,timed_endpoints,37402
+tiller_lane_keyed,wire_length_um,415380
 tiller_top,bench_block_bytes,147456
 tiller_top,bench_compressions,2340
 tiller_top,bench_engines,12
