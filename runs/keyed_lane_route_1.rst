@@ -26,12 +26,10 @@ frozen. Placement and the tree stage ran without error.
 Failure
 -------
 
-Global routing::
-
-   [WARNING GRT-9012] 46% of the die asks for more than detailed routing can fill, up to 202%
-   near (25.1, 20.5) um. With 10301 tracks over 115% and 273 gcell edges short of free tracks
-   (0.6 tracks a crowded gcell), it is unlikely to close
-   [ERROR GRT-0116] Global routing finished with congestion.
+Global routing stopped with congestion (GRT-0116). By its report, 46% of
+the die asked for more tracks than detailed routing can fill, up to 202%
+near (25.1, 20.5) um, with 10,301 tracks over 115% and 273 gcell edges
+short of free tracks.
 
 The congestion report lists 11,339 crowded gcells, against 1,103 for the
 base lane at the same stage, and nine in ten of them lie over the engine

@@ -75,19 +75,20 @@ The sign-off command counts 32,092 synthesized cells and 49,647 placed
 cells for top_route_12, without taps and fill. Counted by instance name in
 each stage's database (a count outside the repository):
 
-============================= ========= ========= ===== ==== ============
-kind                          placement tree      route ECO  top_route_13
-============================= ========= ========= ===== ==== ============
-timing rebuffering            6,353     -144      +112       6,321
-slew, load and crosstalk      2,127     -105      +2,773     4,795
-(``load_slew``)
-capacitance and wire length   452       -245      +1,391     1,598
-port buffers                  345                            345
-wire repeaters                          47        +220       267
-hold buffers                            698       +1,285 +12 1,995
-clock tree and its buffers              335                  335
-scan enable tree and ends     273                            273
-============================= ========= ========= ===== ==== ============
+=========================== ========= ==== ====== === ============
+kind                        placement tree route  ECO top_route_13
+=========================== ========= ==== ====== === ============
+timing rebuffering          6,353     -144 +112       6,321
+slew, load and crosstalk    2,127     -105 +2,773     4,795
+capacitance and wire length 452       -245 +1,391     1,598
+port buffers                345                       345
+wire repeaters                        47   +220       267
+hold buffers                          698  +1,285 +12 1,995
+clock tree and its buffers            335             335
+scan enable tree and ends   273                       273
+=========================== ========= ==== ====== === ============
+
+The slew buffers are named ``load_slew`` by the layout tool.
 
 Placed cells of top_route_13, taps and fill left out: 48,239 (49,647 in
 top_route_12, whose hold buffers were 2,478 and slew buffers 5,687). By
