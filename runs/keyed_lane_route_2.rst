@@ -81,3 +81,8 @@ wrote the keyed lane's rows into ``runs/signoff.csv``::
 
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tiller_lane_keyed: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The keyed bench was then brought to the amended interface note (a key load
+may come while a node of its slot runs). On that bench patch the keyed
+lane's design and bench checks passed again (14 of 14 items,
+``build/signoff/lane_keyed.fn2``); the whole run was not repeated.
