@@ -79,13 +79,14 @@ define input_record
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-LAYOUT_STAGE_SCRIPTS := $(addprefix flow/scripts/,layout_corners.tcl layout_report.tcl)
+LAYOUT_STAGE_SCRIPTS := $(addprefix flow/scripts/,layout_corners.tcl layout_report.tcl flat_hold.tcl)
 
 # The settings that every stage of a level gets. $(1) level (LANE or TOP)
 layout_stage_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$($(1)_SDC) LAYOUT_REPORTS=$($(1)_REPORTS) \
 	LAYOUT_SLOW_LIBS="$(SLOW_LIBS) $($(1)_SLOW_MACRO_LIBS)" LAYOUT_FAST_LIBS="$(FAST_LIBS) $($(1)_FAST_MACRO_LIBS)" \
 	LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" LAYOUT_SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
-	LAYOUT_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS)
+	LAYOUT_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) LAYOUT_FLAT_HOLD_INPUTS="$($(1)_FLAT_HOLD_INPUTS)" \
+	LAYOUT_FLAT_HOLD_MARGIN=$($(1)_FLAT_HOLD_MARGIN) LAYOUT_FAST_BLOCK_LATENCY=$($(1)_FAST_BLOCK_LATENCY)
 
 # The settings of each stage. $(1) level
 layout_cts_settings = LAYOUT_CLOCK_BUFFERS="$($(1)_CLOCK_BUFFERS)" LAYOUT_CLOCK_ROOT_BUFFER=$($(1)_CLOCK_ROOT_BUFFER) \
@@ -358,7 +359,9 @@ TOP_MEMORY_LIBS := $(filter-out $(LANE_VIEWS)/%,$(TOP_MACRO_LIBS))
 TOP_SLOW_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_SS.lib
 TOP_FAST_MACRO_LIBS := $(TOP_MEMORY_LIBS) $(LANE_VIEWS)/tiller_lane_FF.lib
 TOP_BLOCK_LATENCY := $(LANE_VIEWS)/tiller_lane_SS.latency
-TOP_STAGE_INPUTS := $(LANE_VIEWS)/tiller_lane_SS.lib $(LANE_VIEWS)/tiller_lane_FF.lib $(TOP_BLOCK_LATENCY)
+TOP_FAST_BLOCK_LATENCY := $(LANE_VIEWS)/tiller_lane_FF.latency
+TOP_STAGE_INPUTS := $(LANE_VIEWS)/tiller_lane_SS.lib $(LANE_VIEWS)/tiller_lane_FF.lib $(TOP_BLOCK_LATENCY) \
+	$(TOP_FAST_BLOCK_LATENCY)
 $(TOP_PLACED_DB): $(TOP_PLACED_DEF) ;
 $(eval $(call layout_stages,TOP,$(TOP_PLACED_DB)))
 

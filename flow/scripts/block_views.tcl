@@ -29,18 +29,22 @@ write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 # The view gives only the earliest and the latest register behind each clock
 # pin (min and max_clock_tree_path). The top balances its own registers
 # against the mean, so the late arrival of the rising edge at every register
-# is summed up here, memories left out.
+# is summed up here, memories left out, and the mean of the early arrival
+# after it, which the top's flat hold repair reads (flat_hold.tcl).
 if {[info exists ::env(VIEW_LATENCY)] && $::env(VIEW_LATENCY) ne ""} {
   set latency [open $::env(VIEW_LATENCY) w]
   foreach clock [all_clocks] {
     set values {}
+    set early_sum 0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
       set value [get_property $pin arrival_max_rise]
-      if {![string is double -strict $value]} {
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $value] || ![string is double -strict $early]} {
         error "no clock arrival at [get_full_name $pin]"
       }
       lappend values $value
+      set early_sum [expr {$early_sum + $early}]
     }
     if {![llength $values]} continue
     set sum 0.0
@@ -48,8 +52,9 @@ if {[info exists ::env(VIEW_LATENCY)] && $::env(VIEW_LATENCY) ne ""} {
       set sum [expr {$sum + $value}]
     }
     set sorted [lsort -real $values]
-    puts $latency [format "%s %s %s min %.1f mean %.1f max %.1f registers %d" $::env(VIEW_NAME) $corner \
-      [get_name $clock] [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end] [llength $values]]
+    puts $latency [format "%s %s %s min %.1f mean %.1f max %.1f registers %d early mean %.1f" $::env(VIEW_NAME) $corner \
+      [get_name $clock] [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end] [llength $values] \
+      [expr {$early_sum / [llength $values]}]]
   }
   close $latency
 }

@@ -17,6 +17,8 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # shift sees their slew.
 set mode $::env(LAYOUT_MODE)
 extract_parasitics -for_timing -ext_model_file $rules
+source flow/scripts/flat_hold.tcl
+flat_hold_inputs
 report_stage_timing eco_${mode}_before $::env(LAYOUT_REPORTS)/eco_$mode.before.timing
 set setup_margin $::env(LAYOUT_ECO_SETUP_MARGIN)
 set hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)

@@ -33,6 +33,19 @@ TOP_SLEW_MARGIN ?= 20
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN  ?= 5
 
+# FLAT HOLD OF THE INPUTS
+# With TOP_FLAT_HOLD_INPUTS set, the routed ECO holds these inputs against
+# the mean clock arrival over all levels at FF as well (flat_hold.tcl). The
+# base top held +11.0 ps flat on its inputs without it (run
+# clean_signoff_1) and keeps it empty, so that its databases rebuild
+# unchanged. The keyed top sets it (eco/keyed.mk). The margin covers the
+# register that the flat timing takes as its reference, which came 8.7 ps
+# before the top's where the means stood 5.0 ps apart (run
+# keyed_top_route_1), and the difference between the flow's extraction and
+# the sign-off's.
+TOP_FLAT_HOLD_INPUTS ?=
+TOP_FLAT_HOLD_MARGIN ?= 10
+
 # ROUTING
 # Signals on M2 to M7 and clocks on M4 to M7, as for placement in
 # config.mk. The supply takes M1, M2, M5, M8 and M9.
