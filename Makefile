@@ -30,6 +30,8 @@ function: $(addprefix function-,$(LEVELS))
 # Cores for each level's run. The top's mutants take the longest.
 FUNCTION_THREADS_tiller_lane ?= 3
 FUNCTION_THREADS_tiller_top ?= 8
+FUNCTION_THREADS_tiller_lane_keyed ?= 3
+FUNCTION_THREADS_tiller_top_keyed ?= 8
 
 function-%:
 	signoff run signoff/$*.toml -j $(FUNCTION_THREADS_$*) --only lock,design,bench,coverage,mutants \
@@ -37,11 +39,13 @@ function-%:
 
 # CONTINUOUS INTEGRATION
 # Function checks, the lane through global placement, equivalence of that
-# netlist, early constraint checks of both levels and the floorplan checks.
+# netlist, early constraint checks of both levels and the floorplan checks,
+# and the keyed lane's share of these (eco/keyed.mk).
 # The function checks run beside the layout steps, which take TOOL_THREADS
 # each, so that four jobs at a time keep the machine's 15 cores busy.
 TEST_JOBS ?= 4
-TEST_PARTS := function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail
+TEST_PARTS := function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail \
+	keyed-test
 
 .PHONY: test-parts
 test:
@@ -50,19 +54,37 @@ test:
 test-parts: $(TEST_PARTS)
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on each, the
-# hand-off views, our own checks across the levels and each of these on a
-# bad input. Every step runs even when one before it failed, and the target
-# fails if any did.
+# Both revisions of both levels from the RTL to GDS, the sign-off command on
+# each, the hand-off views, our own checks across the levels of each pair
+# and each of these on a bad input. The two revisions build side by side,
+# each step after the other within a revision, with SIGNOFF_JOB_THREADS
+# cores for each sign-off run. Every step runs even when one before it
+# failed, and the target fails if any did.
+SIGNOFF_JOB_THREADS ?= 7
+
+.PHONY: signoff-base signoff-keyed
 signoff:
 	status=0; \
-	$(MAKE) lane-final lane-signoff || status=1; \
-	$(MAKE) top-final top-signoff || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) signoff-layout-checks || status=1; \
-	$(MAKE) signoff-simulation-checks || status=1; \
-	$(MAKE) signoff-checks-fail-layout || status=1; \
-	$(MAKE) signoff-checks-fail-simulation || status=1; \
+	$(MAKE) -j 2 SIGNOFF_THREADS=$(SIGNOFF_JOB_THREADS) signoff-base signoff-keyed || status=1; \
+	$(MAKE) -j 1 handoff || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
+	$(MAKE) -j 1 lane-final lane-signoff || status=1; \
+	$(MAKE) -j 1 top-final top-signoff || status=1; \
+	$(MAKE) -j 1 signoff-layout-checks || status=1; \
+	$(MAKE) -j 1 signoff-simulation-checks || status=1; \
+	$(MAKE) -j 1 signoff-checks-fail-layout || status=1; \
+	$(MAKE) -j 1 signoff-checks-fail-simulation || status=1; \
+	exit $$status
+
+signoff-keyed: $(KEYED_SRC)/applied
+	status=0; \
+	$(MAKE) -j 1 $(KEYED_VARS) lane-final lane-signoff || status=1; \
+	$(MAKE) -j 1 $(KEYED_VARS) top-final top-signoff || status=1; \
+	$(MAKE) -j 1 $(KEYED_VARS) signoff-layout-checks || status=1; \
+	$(MAKE) -j 1 $(KEYED_VARS) signoff-simulation-checks || status=1; \
 	exit $$status
 
 clean:
