@@ -85,6 +85,7 @@ signoff-keyed: $(KEYED_SRC)/applied
 	$(MAKE) -j 1 $(KEYED_VARS) top-final top-signoff || status=1; \
 	$(MAKE) -j 1 $(KEYED_VARS) signoff-layout-checks || status=1; \
 	$(MAKE) -j 1 $(KEYED_VARS) signoff-simulation-checks || status=1; \
+	$(MAKE) -j 1 keyed-key-search keyed-bad-key-search || status=1; \
 	exit $$status
 
 clean:

@@ -35,6 +35,8 @@ function-tiller_lane_keyed function-tiller_top_keyed: $(KEYED_SRC)/applied
 keyed-%: $(KEYED_SRC)/applied
 	$(MAKE) --no-print-directory $(KEYED_VARS) $*
 
+include eco/keyed/scan.mk
+
 # The hand-off views of both revisions.
 ifeq ($(KEYED_REVISION),)
 handoff: keyed-handoff
