@@ -188,16 +188,16 @@ to the keyed levels' runs, and are to be written from the specification.
 |      |          | leaves 0 to 2047. The fault   | block stores bits only of   | FAIL and the next correct   |
 |      |          | showed at pair 2, not pair 1. | nodes that it wrote itself. | job passes.                 |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
-| DR-15| serious  | A key was loaded and one node | Every register on the key's | Keyed scan-shift run: key   |
-|      |          | hashed with it. ``rst_n`` was | path is cleared by          | loaded, nodes hashed, reset |
-|      |          | held for its minimum and scan | ``rst_n`` or overwritten    | and walk, then a shift of   |
-|      |          | shift began. The slots read   | right after use. The walk   | every chain, in which no    |
-|      |          | zero, but the key was still   | after each reset runs a     | 32-bit word of the key may  |
-|      |          | in the ingress and dispatcher | zero-key node on every      | appear.                     |
-|      |          | registers, the lanes' job     | engine. Scan access only    |                             |
-|      |          | registers and the engine that | after ``s_axis_tready`` has |                             |
-|      |          | ran the node, all of them     | risen.                      |                             |
-|      |          | scan flops.                   |                             |                             |
+| DR-15| serious  | A key was loaded and one node | Every register on the key's | ``make keyed-key-search``:  |
+|      |          | hashed with it. ``rst_n`` was | path is cleared by          | key loaded, keyed nodes     |
+|      |          | held for its minimum and scan | ``rst_n`` or overwritten    | hashed, reset in a node's   |
+|      |          | shift began. The slots read   | right after use. The walk   | first block, walk, then a   |
+|      |          | zero, but the key was still   | after each reset runs a     | shift of every chain of the |
+|      |          | in the ingress and dispatcher | zero-key node on every      | keyed top with its lanes.   |
+|      |          | registers, the lanes' job     | engine. Scan access only    | No 32-bit window of a key   |
+|      |          | registers and the engine that | after ``s_axis_tready`` has | or of a word derived from   |
+|      |          | ran the node, all of them     | risen.                      | it may appear. It fails on  |
+|      |          | scan flops.                   |                             | a netlist without the walk. |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | DR-16| moderate | A start register in each      | No start register. One      | The keyed lane's synthesis: |
 |      |          | engine (3 x 256 flops) and    | start-key select next to    | 46.8% of the frozen core.   |
@@ -225,10 +225,16 @@ retires one (Tiller-ITE specification, section Keyed revision, Retiring a
 slot). It sends an update with unchanged data for each level-(D - 1) node
 that still carries the old bit, then a flush, and loads the slot only when
 no node in DRAM has the old bit. A fabric that breaks the rule gets FAIL
-verdicts, never a false PASS. The keyed bench is to cover both sides in a
-run ``slot_retire`` at D = 9. It builds the tree under slot 0, loads slot 1,
-swaps, rewrites the tree with 256 updates and a flush, loads a new value
-into slot 0 and checks that a verify of each leaf passes. It then swaps back
-to slot 0, rewrites all level-8 nodes but one, loads a new value into slot
-1, and checks that the jobs that recompute that node get FAIL while all
-others pass.
+verdicts, never a false PASS. The keyed bench covers both sides in its test
+``slot_retire`` at D = 9. It builds the tree under slot 0, loads slot 1,
+swaps, and rewrites all level-8 nodes but one with same-data updates and a
+flush. It then loads slot 0 against the rule: a verify that compares on a
+cached line still passes, while an update of the node left behind fails and
+writes nothing, and after a fresh configuration the verifies that recompute
+that node fail and those of 8 nodes whose paths meet it pass. Loading the
+old value back restores the node, the last update completes the
+retirement, and slot 0 then takes a new value under which an update and six
+verifies pass. The test checks a sample of nodes after the breach and
+after the new load, where a first version checked every node and took 22.7
+of the bench's 51 s; the flush after the rewrite still compares every
+pinned digest and epoch bit with the model.
