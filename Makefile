@@ -56,18 +56,27 @@ test-parts: $(TEST_PARTS)
 # SIGN-OFF
 # Both revisions of both levels from the RTL to GDS, the sign-off command on
 # each, the hand-off views, our own checks across the levels of each pair
-# and each of these on a bad input. The two revisions build side by side,
-# each step after the other within a revision, with SIGNOFF_JOB_THREADS
-# cores for each sign-off run. Every step runs even when one before it
-# failed, and the target fails if any did.
+# and each of these on a bad input. The keyed levels' frozen checks compare
+# them with the base's final layouts, so all four layouts are built first,
+# the two revisions side by side. Then the two revisions' sign-off runs and
+# checks go side by side, each step after the other within a revision, with
+# SIGNOFF_JOB_THREADS cores for each sign-off run. Every step runs even when
+# one before it failed, and the target fails if any did.
 SIGNOFF_JOB_THREADS ?= 7
 
-.PHONY: signoff-base signoff-keyed
+.PHONY: layouts-base layouts-keyed signoff-base signoff-keyed
 signoff:
 	status=0; \
+	$(MAKE) -j 2 layouts-base layouts-keyed || status=1; \
 	$(MAKE) -j 2 SIGNOFF_THREADS=$(SIGNOFF_JOB_THREADS) signoff-base signoff-keyed || status=1; \
 	$(MAKE) -j 1 handoff || status=1; \
 	exit $$status
+
+layouts-base:
+	$(MAKE) -j 1 lane-final top-final
+
+layouts-keyed: $(KEYED_SRC)/applied
+	$(MAKE) -j 1 $(KEYED_VARS) lane-final top-final
 
 signoff-base:
 	status=0; \

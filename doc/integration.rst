@@ -132,6 +132,16 @@ file                           content
 ============================== ==============================================
 
 The chip sets its own driving cells and loads on the block's ports. The
-views of run ``clean_signoff_1`` are those of the base revision. The keyed
-revision's go to ``build/keyed/handoff`` (``make keyed-handoff``), once it
-has been signed off.
+keyed revision's views go to ``build/handoff/keyed/tiller_top`` and
+``build/handoff/keyed/tiller_lane``, with the same files and names, and
+``make handoff`` writes both revisions. The two revisions share the lane's
+and the top's outline, pins, pin order and supply grid, so either drops
+into the same place in the chip. They differ in the key-load and epoch
+fields of the ingress stream and the write-back messages, which the
+interface note gives for each, in the lane's and the top's timing views,
+and in the top's netlist and layout inside the frozen outline.
+
+Timing views and every timing figure that involves the memories rest on
+their typical-only models (the kit's fakeram and fakeregfile Liberty, one
+view for every corner, derated 10% each way), and so does the IR drop of
+the memories, so these are estimates.

@@ -39,3 +39,4 @@ keyed_lane_route_1,tiller_lane keyed (key select in each engine),5_1 global rout
 keyed_lane_route_2,tiller_lane keyed (one start-key bus),6 final and GDS,clk,27.2 (flow SS),0.0,5.6 (flow FF),0 (real tracks),0 (router),not recorded,53.6 placed,156.5 x 79.4
 keyed_top_route_1,tiller_top keyed (on keyed_lane_route_2),6 final and GDS,clk,41.6 (flow SS),0.0,7.0 (flow FF),0 (real tracks),0 (router),not recorded,not recorded,274.8 x 360.5
 keyed_lane_route_2,tiller_lane keyed (whole sign-off with the keyed bench),6 final and GDS (SIGNOFF PASS),clk,36.4 (sign-off SS),0.0,5.6 (sign-off FF),0 (real tracks),0 (drc; router 0),6138.4,55.8,156.5 x 79.4
+keyed_top_route_2,tiller_top keyed (flat hold of the inputs at the routed ECO),6 final and GDS,clk,21.8 (flow SS),0.0,7.0 (flow FF),0 (real tracks),0 (router),not recorded,not recorded,274.8 x 360.5
