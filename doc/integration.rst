@@ -132,7 +132,8 @@ file                           content
 ============================== ==============================================
 
 The chip sets its own driving cells and loads on the block's ports. The
-keyed revision's views go to ``build/handoff/keyed/tiller_top`` and
+views of release 1.0 are those of run ``release_1_0`` (commit ``1de0b98``).
+The keyed revision's views go to ``build/handoff/keyed/tiller_top`` and
 ``build/handoff/keyed/tiller_lane``, with the same files and names, and
 ``make handoff`` writes both revisions. The two revisions share the lane's
 and the top's outline, pins, pin order and supply grid, so either drops

@@ -45,9 +45,9 @@ endif
 # CONTINUOUS INTEGRATION
 # The keyed lane's function checks, and the keyed lane through global
 # placement with its equivalence, early and floorplan checks, one after
-# another on the keyed build. The keyed top's bench takes 20 to 45 minutes
-# to build, so the keyed top's function checks and layout run in make
-# signoff only.
+# another on the keyed build. The keyed top's mutants alone took 90 min
+# in run release_1_0, so the keyed top's function checks and layout run in
+# make signoff only.
 .PHONY: keyed-test keyed-lane-floorplan-listed
 keyed-test: $(KEYED_SRC)/applied
 	$(MAKE) -j 1 --no-print-directory $(KEYED_VARS) function-tiller_lane_keyed lane-place lane-eqcheck lane-early

@@ -75,3 +75,18 @@ The base top keeps ``TOP_FLAT_HOLD_INPUTS`` empty and its ECO's old order
 ingress inputs held +11.0 ps flat in clean_signoff_1, so the wrong
 reference did not cost it a miss, but its flow's view of the inputs' hold
 rests on it.
+
+Sign-off
+--------
+
+The same layout, rebuilt byte for byte from a clean checkout of commit
+``1de0b98`` in run release_1_0, passed 29 checks of the sign-off command,
+frozen, DRC, LVS and IR drop among them, and stays open only on the mutant
+score of its bench::
+
+   SIGNOFF OPEN tiller_top_keyed (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Setup +45.3 ps at SS, hold +6.9 ps at FF, IR drop 1.17% (VDD) and 1.02%
+(VSS), coverage 99.8% of lines and 98.7% of branches, mutants 25 of 30 and
+19 of 20 control, engine occupancy 0.982. Our checks across the keyed
+levels all passed there, the key search included.

@@ -44,3 +44,22 @@ tiller_top,setup_slack_ns,0.03245
 tiller_top,synth_cells,32092
 tiller_top,timed_endpoints,38426
 tiller_top,wire_length_um,1.21157e+06
+tiller_top_keyed,bench_block_bytes,147456
+tiller_top_keyed,bench_compressions,2340
+tiller_top_keyed,bench_engines,12
+tiller_top_keyed,bench_workload_cycles,12907
+tiller_top_keyed,block_gbytes_per_s,10.282
+tiller_top_keyed,cell_area_um2,6574.43
+tiller_top_keyed,core_area_um2,96328.2
+tiller_top_keyed,die_area_um2,99053.8
+tiller_top_keyed,engine_occupancy,0.982025
+tiller_top_keyed,excepted_endpoints,80
+tiller_top_keyed,exceptions,13
+tiller_top_keyed,hold_slack_ns,0.006898
+tiller_top_keyed,max_delays_ns,1
+tiller_top_keyed,period_ns,1.111
+tiller_top_keyed,power_mw,197.555
+tiller_top_keyed,setup_slack_ns,0.04531
+tiller_top_keyed,synth_cells,33428
+tiller_top_keyed,timed_endpoints,41137
+tiller_top_keyed,wire_length_um,1.18065e+06

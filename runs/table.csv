@@ -40,3 +40,7 @@ keyed_lane_route_2,tiller_lane keyed (one start-key bus),6 final and GDS,clk,27.
 keyed_top_route_1,tiller_top keyed (on keyed_lane_route_2),6 final and GDS,clk,41.6 (flow SS),0.0,7.0 (flow FF),0 (real tracks),0 (router),not recorded,not recorded,274.8 x 360.5
 keyed_lane_route_2,tiller_lane keyed (whole sign-off with the keyed bench),6 final and GDS (SIGNOFF PASS),clk,36.4 (sign-off SS),0.0,5.6 (sign-off FF),0 (real tracks),0 (drc; router 0),6138.4,55.8,156.5 x 79.4
 keyed_top_route_2,tiller_top keyed (flat hold of the inputs at the routed ECO),6 final and GDS,clk,21.8 (flow SS),0.0,7.0 (flow FF),0 (real tracks),0 (router),not recorded,not recorded,274.8 x 360.5
+release_1_0,tiller_lane (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF PASS),clk,42.4 (sign-off SS),0.0,6.7 (sign-off FF),0 (real tracks),0 (drc; router 0),5662.5,51.8,156.5 x 79.4
+release_1_0,tiller_top (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF OPEN: mutants),clk,32.5 (sign-off SS),0.0,8.1 (sign-off FF),0 (real tracks),0 (drc; router 0),6436.5,71.1,274.8 x 360.5
+release_1_0,tiller_lane keyed (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF PASS),clk,36.4 (sign-off SS),0.0,5.6 (sign-off FF),0 (real tracks),0 (drc; router 0),6138.4,55.8,156.5 x 79.4
+release_1_0,tiller_top keyed (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF OPEN: mutants),clk,45.3 (sign-off SS),0.0,6.9 (sign-off FF),0 (real tracks),0 (drc; router 0),6574.4,71.2,274.8 x 360.5
