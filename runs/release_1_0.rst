@@ -24,7 +24,11 @@ the keyed top's DRC and mutants, since they read only its layout, netlist,
 parasitics and IR results, which were complete; the IR split, which also
 reads the run's report, passed when the resumed chain ran it after the
 run. The keyed hand-off views were written at 02:43 (``make
-keyed-handoff``, the second half of ``make handoff``).
+keyed-handoff``, the second half of ``make handoff``). The resumed steps
+ended at 02:57 with ``make handoff``, which wrote the base views and found
+the keyed ones up to date. Every step ended with status 0, and both
+revisions' views are in ``build/handoff`` and ``build/handoff/keyed`` of
+that checkout.
 
 Sign-off command
 ----------------
