@@ -120,6 +120,14 @@ Release bars
 ------------
 
 ``signoff run --release`` was started on the two lanes at 00:19 and stopped
-by the memory fault at 00:24. It was not run again in this session, and
-not at all on the tops, whose listed mutant rows fail a release run by
-definition. Release 1.0 therefore has no release-bar verdict yet.
+by the memory fault at 00:24. After the resumed steps it ran again on both
+lanes, in the same checkout, from 03:01 to 03:37, and passed; its
+``record`` check compared the figures with ``runs/signoff.csv`` as written
+by this run::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tiller_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tiller_lane_keyed: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It was not run on the tops, whose listed mutant rows fail a release run by
+definition.
