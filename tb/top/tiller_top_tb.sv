@@ -2153,8 +2153,10 @@ module tiller_top_tb;
     int id;
     int choice;
     int leaf;
+    bit renewed;
 
     depth = 9 + seed % 4;
+    renewed = 0;
     clear_choices();
     for (int i = 0; i < 20; i++) leaves.push_back(find_leaf(depth, random_range(0, (1 << depth) - 1), 7, -1));
     tree = new(depth, 64'(seed) * 47 + 1, leaves);
@@ -2191,7 +2193,10 @@ module tiller_top_tb;
       end
       jobs[id].fetch_policy = random_range(0, 2);
       jobs[id].fetch_beat = 2 * random_range(0, 63);
-      if (n == 30) begin
+      // The new root goes after the first job from step 30 on, since a
+      // command or a discard drawn at step 30 itself would skip it.
+      if (n >= 30 && !renewed) begin
+        renewed = 1;
         second = new(depth, 64'(seed) * 53 + 2, leaves);
         void'(configure(second));
         pin_fill_paths(leaves);
@@ -2203,6 +2208,7 @@ module tiller_top_tb;
         tree = second;
       end
     end
+    if (!renewed) fail("test: no new root was sent in mid-traffic");
     wait_quiet();
     check_plan();
   endtask
