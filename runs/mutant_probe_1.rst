@@ -23,11 +23,13 @@ repository, with the changes in ``runs/mutant_probe_1.patch``: one monitor
 in the lane that prints every cycle in which the staging register files
 are written and read at one address, one in the dispatcher that prints the
 lanes' quiet flags in every cycle in which a root pass could go but for
-them, and a scratch test ``root_busy`` that sends six configurations among
-the verifies of twelve busy slots. It was built with Verilator 5.046 and
-the sign-off command's bench flags (its ``build.log.cmd`` of run
+them, and two scratch tests: ``root_busy`` sends six configurations among
+the verifies of twelve busy slots, and ``root_lanes`` twelve among the
+verifies of the nine slots of lanes 0, 2 and 3 (slot s runs on lane s / 3),
+leaving lane 1 idle. The bench also printed every egress message. It was
+built with Verilator 5.046 and the sign-off command's bench flags (its ``build.log.cmd`` of run
 ``release_1_0``), and run with the twelve plusargs of
-``designs/tiller_top.json`` and, for ``root_busy``, ``+seed=13``.
+``designs/tiller_top.json`` and, for the scratch tests, ``+seed=13``.
 
 Results:
 
@@ -45,19 +47,26 @@ Results:
   when lanes 0, 2 and 3 are all busy and lane 1 is quiet; the root pass
   then waits for another lane. ``root_busy`` gave 7 roots: 6 met four quiet
   lanes and 1 met lane 0 busy (flags 1110, lane 1 chosen, where the mutant
-  would choose lane 2 at the same cycle). None met the state that the
-  mutant needs. Read from the RTL, even there it only delays the root pass by the cycles that
-  a lane stays busy: the root, its slot and the order of the egress
+  would choose lane 2 at the same cycle). ``root_lanes`` gave 13 roots
+  (24,011 beats in, 6,846 messages out, 34 s): 11 met four quiet lanes, 1
+  lane 2 busy and 1 lane 3 busy. No root in the 56 met the state that the
+  mutant needs, since a lane is busy only in the few cycles of a block or
+  load transfer, and three lanes rarely are in the same cycle. A build of
+  the scratch bench on the mutated design, to compare its egress messages
+  with these, was stopped once that was clear: lane 0 was quiet at every
+  root of ``root_lanes``, so the mutant would change nothing there. Read
+  from the RTL, even in the state that it needs it only delays the root
+  pass by the cycles that a lane stays busy: the root, its slot and the order of the egress
   messages stay the same, and neither the specification nor the interface
   note fixes the cycle of a root pass, so no test written from them can
   tell the mutant apart.
 - The base bench's ``random`` run (seed 11), whose comment promises a new
   root in mid-traffic, sent no second configuration: its step 30 drew a
-  command, which skipped the new root. Fixed in commit ``611c4ad`` for both
+  command or a discard, which skipped the new root. Fixed in commit ``611c4ad`` for both
   benches: the new root follows the first job from step 30 on, and the run
   fails if none was sent. The base run now takes 6,327 beats and sends 464
-  messages (5,571 and 308 before); the keyed run, whose step 30 was a job,
-  is unchanged in length.
+  messages (5,571 and 308 before); the keyed run is unchanged in length
+  (236 us), so its step 30 was a job.
 
 Function checks on the fixed benches
 ------------------------------------
