@@ -170,9 +170,10 @@ Keyed revision
 
 The plan of the keyed revision was reviewed before any keyed RTL, with the
 frozen base's specification and interface note at hand, for all three kinds
-of failure. The plan was changed for each finding below. None of the tests
-and runs in the last column exists yet. They belong to the keyed bench and
-to the keyed levels' runs, and are to be written from the specification.
+of failure. The plan was changed for each finding below. The tests and runs
+in the last column came later, with the keyed bench, written from the
+specification, and the keyed levels' runs (run ``release_1_0`` has them
+all).
 
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | id   | severity | failing case                  | fix                         | covered by                  |
