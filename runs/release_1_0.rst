@@ -129,5 +129,24 @@ by this run::
    SIGNOFF PASS tiller_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tiller_lane_keyed: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It was not run on the tops, whose listed mutant rows fail a release run by
-definition.
+On the tops it ran later, from 06:19 to 07:57 on the next day, in the same
+checkout and build on commit ``1de0b98``, both tops side by side with seven
+cores each (folders ``build/signoff/tiller_top.release`` and
+``build/signoff/tiller_top_keyed.release``). Each fails on its listed
+mutant row alone, as a release run must while the row stands, and passes
+every other check, its ``record`` check included::
+
+   FAIL  mutants      1 of 2 items passed, 5363 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  drc          3 of 3 items passed, 5894 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL tiller_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+   FAIL  mutants      1 of 2 items passed, 4750 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 5705 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL tiller_top_keyed (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+The survivors are those of the sign-off runs: 9, 23, 27, 29 and 31 in the
+base, 4, 10, 24, 28 and 30 in the keyed top.
