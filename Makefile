@@ -40,12 +40,21 @@ function-%:
 # CONTINUOUS INTEGRATION
 # Function checks, the lane through global placement, equivalence of that
 # netlist, early constraint checks of both levels and the floorplan checks,
-# and the keyed lane's share of these (eco/keyed.mk).
+# the keyed lane's share of these (eco/keyed.mk), the keyed top's design and
+# bench checks, and the manifest comparison on its bad inputs.
 # The function checks run beside the layout steps, which take TOOL_THREADS
 # each, so that four jobs at a time keep the machine's 15 cores busy.
 TEST_JOBS ?= 4
 TEST_PARTS := function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail \
-	keyed-test
+	keyed-test bench-tiller_top_keyed manifest-check-fails
+
+# The keyed top's design and bench checks. Its coverage and mutants run in
+# make signoff only.
+BENCH_THREADS ?= 2
+.PHONY: bench-tiller_top_keyed
+bench-tiller_top_keyed: $(KEYED_SRC)/applied
+	signoff run signoff/tiller_top_keyed.toml -j $(BENCH_THREADS) --only lock,design,bench \
+	  --out build/signoff/tiller_top_keyed.bench
 
 .PHONY: test-parts
 test:
@@ -61,7 +70,8 @@ test-parts: $(TEST_PARTS)
 # the two revisions side by side. Then the two revisions' sign-off runs and
 # checks go side by side, each step after the other within a revision, with
 # SIGNOFF_JOB_THREADS cores for each sign-off run. Every step runs even when
-# one before it failed, and the target fails if any did.
+# one before it failed, and the target fails if any did. It ends with the
+# hand-off views and the comparison of their manifest with the release's.
 SIGNOFF_JOB_THREADS ?= 7
 
 .PHONY: layouts-base layouts-keyed signoff-base signoff-keyed
@@ -70,6 +80,7 @@ signoff:
 	$(MAKE) -j 2 layouts-base layouts-keyed || status=1; \
 	$(MAKE) -j 2 SIGNOFF_THREADS=$(SIGNOFF_JOB_THREADS) signoff-base signoff-keyed || status=1; \
 	$(MAKE) -j 1 handoff || status=1; \
+	$(MAKE) -j 1 manifest-check || status=1; \
 	exit $$status
 
 layouts-base:

@@ -445,3 +445,46 @@ $(eval $(call handoff_level,TOP,tiller_top))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/tiller_lane/tiller_lane.v $(HANDOFF)/tiller_top/tiller_top.v
+
+# RELEASE MANIFEST
+# make handoff ends with the SHA-256 of each level's final DEF and hand-off
+# views, both revisions, in build/handoff/manifest.sha256. make
+# manifest-check sums the same files again and compares them with the
+# release's committed manifest, so that a rebuilt release can be compared
+# with the released one after the old build is gone.
+ifeq ($(KEYED_REVISION),)
+RELEASE_MANIFEST ?= runs/release_1_0.sha256
+MANIFEST := $(HANDOFF)/manifest.sha256
+MANIFEST_SCRIPT := flow/scripts/release_manifest.py
+handoff_views = $(addprefix $(1)/$(2)/$(2),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .func.sdc .shift.sdc)
+MANIFEST_FILES = $(LANE_FINAL_DEF) $(TOP_FINAL_DEF) $(KEYED)/lane/tiller_lane.final.def $(KEYED)/top/tiller_top.final.def \
+	$(foreach folder,$(HANDOFF) $(HANDOFF)/keyed,$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(folder),$(design))))
+
+handoff:
+	python3 $(MANIFEST_SCRIPT) write $(MANIFEST) $(MANIFEST_FILES)
+
+.PHONY: manifest-check manifest-check-fails
+manifest-check:
+	python3 $(MANIFEST_SCRIPT) check $(RELEASE_MANIFEST) $(HANDOFF)/manifest.check.sha256 $(MANIFEST_FILES)
+
+# The comparison on two bad inputs that need no layout: the release manifest
+# against a copy whose first sum is altered, and against a copy without its
+# last file.
+MANIFEST_BAD := build/manifest/bad
+manifest-check-fails:
+	@mkdir -p $(MANIFEST_BAD)
+	@sed -E '0,/^[0-9a-f]{64}  / { /^0/ { s/^0/1/; b }; s/^[0-9a-f]/0/ }' $(RELEASE_MANIFEST) > $(MANIFEST_BAD)/altered_sum.sha256
+	@first=$$(grep -m1 -E '^[0-9a-f]{64}  ' $(RELEASE_MANIFEST) | cut -c67-); \
+	if python3 $(MANIFEST_SCRIPT) compare $(MANIFEST_BAD)/altered_sum.sha256 $(RELEASE_MANIFEST) > $(MANIFEST_BAD)/altered_sum.log; then \
+	  echo "FAIL manifest check: passed a manifest with an altered sum"; exit 1; fi; \
+	grep -qxF "FAIL manifest: $$first differs from $(MANIFEST_BAD)/altered_sum.sha256" $(MANIFEST_BAD)/altered_sum.log || \
+	  { echo "FAIL manifest check: failed otherwise than on the altered sum of $$first"; cat $(MANIFEST_BAD)/altered_sum.log; exit 1; }; \
+	echo "ok: manifest check fails on an altered sum: FAIL manifest: $$first differs"
+	@sed '$$d' $(RELEASE_MANIFEST) > $(MANIFEST_BAD)/without_last.sha256
+	@last=$$(tail -1 $(RELEASE_MANIFEST) | cut -c67-); \
+	if python3 $(MANIFEST_SCRIPT) compare $(RELEASE_MANIFEST) $(MANIFEST_BAD)/without_last.sha256 > $(MANIFEST_BAD)/without_last.log; then \
+	  echo "FAIL manifest check: passed a manifest without $$last"; exit 1; fi; \
+	grep -qxF "FAIL manifest: $$last is not in the fresh manifest" $(MANIFEST_BAD)/without_last.log || \
+	  { echo "FAIL manifest check: failed otherwise than on the missing $$last"; cat $(MANIFEST_BAD)/without_last.log; exit 1; }; \
+	echo "ok: manifest check fails on a missing file: FAIL manifest: $$last is not in the fresh manifest"
+endif
