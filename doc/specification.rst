@@ -269,7 +269,8 @@ top      274.806 x 360.450 um   99,054 um2   its columns: west region
 
 - The keyed revision adds about 7% to the lane's cell area, mostly in the
   key slots and their start-key select, which takes the lane from 43.9%
-  to 46.8% of the same core at synthesis (section Keyed revision). It adds no lane
+  to 46.8% of the same core at synthesis, below the keyed target of 48%
+  within 1 point (section Size). It adds no lane
   pin, because the job bus already carries ``job_epoch``, ``job_level`` and
   ``job_index``.
 - At the top the keyed revision uses the command and configuration codes
@@ -727,8 +728,14 @@ total                            1,214  314    6.6% of the lane's cell area
 
 The table is an estimate from cell areas. The flow's synthesis of the
 keyed lane (``make keyed-lane-synth``) gave 34,958 cells and 5,571.8 um2
-with the staging macros, 46.8% of the frozen core, within the 47 to 48%
-that the outline was set for. The
-top grows by about 300 um2 of its own cells, mostly the clears of the
+with the staging macros, 46.8% of the frozen core.
+
+The outline was set for the keyed lane to fill near 48% of its core at
+synthesis. We hold it to 48% within 1 point, in the floorplan check and in
+the utilization check at sign-off alike. At 46.8% the keyed lane misses
+that target by 0.2 points below its lower edge. The lane is frozen and no
+cell is added to reach a size, so the miss stands in the pending list.
+
+The top grows by about 300 um2 of its own cells, mostly the clears of the
 ingress and ``job_data`` registers, the key register and the header epoch
 bits, inside its frozen outline.

@@ -10,9 +10,10 @@ KEYED_SRC := $(KEYED)/src
 KEYED_PATCHES := $(sort $(wildcard eco/keyed/*.patch))
 KEYED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*/* designs/*.json))
 
-# The frozen outline was set for the final drop to fill about 48% of the
-# lane's core at synthesis, which the floorplan checks then hold it to.
-KEYED_VARS = RTL_ROOT=$(KEYED_SRC)/ LANE_BUILD=$(KEYED)/lane TOP_BUILD=$(KEYED)/top LANE_UTILIZATION=48 \
+# The frozen outline was set for the final drop to fill near 48% of the
+# lane's core at synthesis. Our floorplan check and the pair's utilization
+# check at sign-off both hold it to 48% within 1 point.
+KEYED_VARS = RTL_ROOT=$(KEYED_SRC)/ LANE_BUILD=$(KEYED)/lane TOP_BUILD=$(KEYED)/top LANE_UTILIZATION=48 UTILIZATION_LISTED=keyed-lane-utilization \
 	LANE_VIEWS=$(KEYED)/lane/views HANDOFF=build/handoff/keyed \
 	LANE_SIGNOFF_CONFIG=signoff/tiller_lane_keyed.toml TOP_SIGNOFF_CONFIG=signoff/tiller_top_keyed.toml \
 	LANE_SIGNOFF_OUT=build/signoff/tiller_lane_keyed TOP_SIGNOFF_OUT=build/signoff/tiller_top_keyed \

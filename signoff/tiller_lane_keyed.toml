@@ -6,6 +6,12 @@ synth = "build/keyed/lane/synth/tiller_lane.v"
 def = "build/keyed/lane/tiller_lane.final.def"
 gds = "build/keyed/lane/tiller_lane.gds"
 
+# The keyed lane is to fill near 48% of the frozen core at synthesis, held
+# to 48% within 1 point (Tiller-ITE specification, section Size). The
+# sign-off command measures utilization only on the final layout, so our
+# floorplan check and the pair's utilization check hold this target, and
+# its miss stands as keyed-lane-utilization in signoff/pending.
+
 # The keyed lane is laid out in the base lane's frozen floorplan.
 [frozen]
 start = "build/lane/tiller_lane.final.def"

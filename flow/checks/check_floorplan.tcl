@@ -2,7 +2,7 @@ source flow/checks/check_common.tcl
 
 # OUTLINE AND UTILIZATION
 # The core holds the synthesized cells and macros at LANE_UTILIZATION
-# percent, unless LANE_DIE_SIZE sets the die by hand.
+# percent within 1 point, unless LANE_DIE_SIZE sets the die by hand.
 set width [um [$die dx]]
 set height [um [$die dy]]
 if {$width <= $height} {
@@ -22,10 +22,12 @@ if {[llength $die_size] == 2} {
 }
 set utilization [expr {100.0 * $synth_area / $core_area}]
 set want [setting LANE_UTILIZATION]
-if {abs($utilization - $want) > 1.0} {
-  fail [format "outline: synthesized cells and macros fill %.1f %% of the core, LANE_UTILIZATION is %s" $utilization $want]
+set tolerance 1
+if {abs($utilization - $want) > $tolerance} {
+  fail [format "outline: synthesized cells and macros fill %.1f %% of the core, LANE_UTILIZATION is %s +/- %s %%" \
+    $utilization $want $tolerance]
 } else {
-  pass [format "outline %.1f x %.1f um, synthesized utilization %.1f %%" $width $height $utilization]
+  pass [format "outline %.1f x %.1f um, synthesized utilization %.1f %% (%s +/- %s %%)" $width $height $utilization $want $tolerance]
 }
 set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
 if {abs($aspect - [setting LANE_ASPECT]) > 0.02} {

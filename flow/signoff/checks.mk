@@ -10,7 +10,7 @@ LANE_SIGNOFF_DEF ?= $(LANE_SIGNOFF_OUT)/layout/final.def
 TOP_SIGNOFF_DEF ?= $(TOP_SIGNOFF_OUT)/layout/final.def
 
 SLVT_LIMIT ?= 28
-UTILIZATION_TOLERANCE ?= 1.5
+UTILIZATION_TOLERANCE ?= 1
 IR_LIMIT ?= 3.0
 IR_LEVEL_SHARE ?= 1.5
 
@@ -87,11 +87,26 @@ utilization_check = CHECK_CONFIG=flow/lane/config.mk CHECK_NETLIST=$(1) CHECK_DE
 	CHECK_TOLERANCE=$(UTILIZATION_TOLERANCE) CHECK_REPORT=$(3)/utilization.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call layout_script,flow/signoff/utilization.tcl,$(3)/utilization.log,1)
 
+# With UTILIZATION_LISTED naming a row of signoff/pending, the check passes
+# only while it fails on the synthesized utilization alone, and fails once
+# that miss is gone, so that the row is removed.
+UTILIZATION_LISTED ?=
+
 signoff-utilization:
 	@$(call signoff_inputs,$(LANE_NETLIST) $(LANE_SIGNOFF_DEF))
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)/utilization
 	@$(call utilization_check,$(LANE_NETLIST),$(LANE_SIGNOFF_DEF),$(SIGNOFF_CHECKS_OUT)/utilization)
+ifeq ($(UTILIZATION_LISTED),)
 	@$(call signoff_verdict,$(SIGNOFF_CHECKS_OUT)/utilization.rpt,$(SIGNOFF_CHECKS_OUT)/utilization/utilization.rpt)
+else
+	@if $(call signoff_verdict,$(SIGNOFF_CHECKS_OUT)/utilization.rpt,$(SIGNOFF_CHECKS_OUT)/utilization/utilization.rpt) \
+	  > /dev/null; then echo "FAIL utilization passed: remove $(UTILIZATION_LISTED) from signoff/pending"; exit 1; fi
+	@grep -q '^$(UTILIZATION_LISTED) ' signoff/pending || { echo "FAIL $(UTILIZATION_LISTED) is not in signoff/pending"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(SIGNOFF_CHECKS_OUT)/utilization.rpt)" = 1 && \
+	  grep -qE '^FAIL utilization: synthesized [0-9.]+ % \(bar ' $(SIGNOFF_CHECKS_OUT)/utilization.rpt || \
+	  { echo "FAIL utilization failed otherwise than on its listed miss"; grep '^FAIL' $(SIGNOFF_CHECKS_OUT)/utilization.rpt; exit 1; }
+	@echo "listed miss $(UTILIZATION_LISTED): $$(grep '^FAIL' $(SIGNOFF_CHECKS_OUT)/utilization.rpt)"
+endif
 
 # TOP CHANNELS
 # $(1) top DEF, $(2) output folder
