@@ -70,3 +70,4 @@ keyed-lane-floorplan-listed: $(KEYED_SRC)/applied
 	  grep -q '^keyed-lane-utilization ' signoff/pending || \
 	  { echo "FAIL keyed lane floorplan check: failed otherwise than on its listed miss"; exit 1; }; \
 	echo "listed miss keyed-lane-utilization: $$(grep '^FAIL: outline' $(KEYED_FLOORPLAN_LOG))"
+include eco/keyed_1_1.mk
