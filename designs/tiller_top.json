@@ -62,7 +62,8 @@
     "files": [
       "tb/model/tiller_sha_pkg.sv",
       "tb/model/tiller_model_pkg.sv",
-      "tb/top/tiller_top_tb.sv"
+      "tb/top/tiller_top_tb.sv",
+      "tb/top/tiller_fabric_rules.sv"
     ],
     "inc": [],
     "data": [],
