@@ -130,7 +130,10 @@ Found during closure
 
 Two faults showed only on the finished design: one when the top's mutants
 were scored, one when the keyed RTL was run on the base's random stream.
-Neither has a fix in the frozen RTL.
+Neither has a fix in the frozen base RTL. The second has one in release 1.1
+of the keyed revision, which also mends the other holds of the same shape
+that a reading of the keyed RTL found (rows CR-2a to CR-2g and section Holds
+of the ingress).
 
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | id   | severity | failing case                  | fix                         | covered by                  |
@@ -149,21 +152,121 @@ Neither has a fix in the frozen RTL.
 |      |          | bit of entries 5 and 26, can  |                             |                             |
 |      |          | change no port.               |                             |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
-| CR-2 | serious  | Jobs in flight, then three    | None in the frozen RTL. The | No run of the benches. The  |
-|      |          | flushes, then the rest of an  | interface note adds a       | breaking stream was run     |
-|      |          | earlier job's packets. The    | fabric rule: a third flush  | once, on a copy of the top  |
-|      |          | block queues two commands,    | or configuration is sent    | bench outside the           |
-|      |          | and both wait for the earlier | only after every packet of  | repository, against the     |
-|      |          | jobs. The third is held in    | the jobs before the first   | base RTL.                   |
-|      |          | the ingress with              | waiting one. The keyed      |                             |
-|      |          | s_axis_tready low, so the     | revision counts key loads   |                             |
-|      |          | beats behind it never arrive  | and swaps too.              |                             |
-|      |          | and no job is admitted again. |                             |                             |
-|      |          | Seen on a copy of the random  |                             |                             |
-|      |          | run with its reserved swaps   |                             |                             |
-|      |          | sent as flushes (seed 11: 48  |                             |                             |
-|      |          | jobs never admitted).         |                             |                             |
+| CR-2 | serious  | Jobs in flight, then three    | Base and keyed release 1.0: | Keyed bench third_command:  |
+|      |          | flushes, then the rest of an  | none. The interface note    | the legal third flush is    |
+|      |          | earlier job's packets. The    | adds a fabric rule: a third | held and runs; a third      |
+|      |          | block queues two commands,    | flush or configuration is   | flush and an epoch swap     |
+|      |          | and both wait for the earlier | sent only after every       | ahead of an earlier         |
+|      |          | jobs. It takes the third into | packet of the jobs before   | update's node fetch are     |
+|      |          | its command staging and one   | the first waiting one. The  | refused, and the update and |
+|      |          | more header or command behind | keyed revision counts key   | two later verifies pass. It |
+|      |          | it, and the next header or    | loads and swaps too. Keyed  | stalls on the release 1.0   |
+|      |          | command is then held in the   | release 1.1: a command that | keyed RTL, as do the tests  |
+|      |          | ingress with s_axis_tready    | can't be queued waits only  | of the rows below (run      |
+|      |          | low, so the beats behind it   | if the commands ahead of it | keyed_stream_1_0).          |
+|      |          | never arrive and no job is    | wait on no beat still to    |                             |
+|      |          | admitted again. Seen on a     | come, and is refused        |                             |
+|      |          | copy of the random run with   | otherwise.                  |                             |
+|      |          | its reserved swaps sent as    |                             |                             |
+|      |          | flushes (seed 11: 48 jobs     |                             |                             |
+|      |          | never admitted).              |                             |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2a| serious  | Slot 0 holds a verify waiting | Keyed release 1.1: a fifth  | Keyed bench spoil_chunk.    |
+|      |          | for its node fetch. Its next  | block beat of a waiting job |                             |
+|      |          | job is started and sends      | spoils it. The beat and the |                             |
+|      |          | three chunks, then comes the  | rest of its packets are     |                             |
+|      |          | first job's fetch. The third  | dropped, and after the      |                             |
+|      |          | chunk waits for the slot's    | current job's release it    |                             |
+|      |          | release, which waits for the  | gets FAIL and a release of  |                             |
+|      |          | fetch behind it.              | its own.                    |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2b| serious  | As CR-2a, but the next job's  | Keyed release 1.1: a fetch  | Keyed bench spoil_fetch.    |
+|      |          | node fetch comes before the   | that the current job does   |                             |
+|      |          | release, ahead of the current | not want spoils the waiting |                             |
+|      |          | job's packets. The fetch      | job and is dropped.         |                             |
+|      |          | waits for the release.        |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2c| serious  | A pin fill waits in a slot    | Keyed release 1.1: a pin-   | Keyed bench spoil_digest.   |
+|      |          | whose current job still needs | fill digest or an old leaf  |                             |
+|      |          | its node fetch, and sends its | digest of a waiting job     |                             |
+|      |          | two digests before the        | spoils it, as in CR-2a.     |                             |
+|      |          | release.                      |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2d| serious  | A third header for a slot     | Keyed release 1.1: the      | Keyed bench third_job: the  |
+|      |          | that holds a current job and  | header and its packet are   | refusal's fields, the       |
+|      |          | a waiting one. It waits for   | dropped and refused at      | waiting job's FAIL after    |
+|      |          | the current job's release,    | once, since the slot keeps  | the release and the current |
+|      |          | which waits for beats behind  | no record of a third job.   | job's PASS.                 |
+|      |          | it.                           | The waiting job is spoiled, |                             |
+|      |          |                               | because its whole packet    |                             |
+|      |          |                               | came before the release.    |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2e| serious  | A root configuration waits,   | Keyed release 1.1: the      | Keyed bench second_root:    |
+|      |          | then a second one comes while | second configuration is     | the legal order is held and |
+|      |          | a job before the first still  | refused with its root beat, | runs, and the breach is     |
+|      |          | needs its node fetch. The     | unless the first waits on   | refused and changes neither |
+|      |          | second is staged and its root | no beat still to come.      | depth nor root.             |
+|      |          | beat is held.                 |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2f| serious  | A key load waits, then a      | Keyed release 1.1: one key  | Keyed bench second_key: the |
+|      |          | second key load comes while a | load is queued at a time,   | refused load changes no     |
+|      |          | job before the first still    | and a second one is held or | key, and later jobs use the |
+|      |          | needs its node fetch. Its key | refused by the rule of      | first one.                  |
+|      |          | beat is held until the first  | CR-2e, with its key beat.   |                             |
+|      |          | load has completed.           |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-2g| serious  | Update U in slot 0, complete  | Keyed release 1.1: as       | Keyed bench spoil_chain: U  |
+|      |          | but for its node fetch; a     | CR-2a, so the chain is cut  | and V pass, the flush is    |
+|      |          | flush; verify V in slot 1, in | at the third chunk.         | done, and the spoiled job   |
+|      |          | another subtree, complete;    |                             | gets FAIL after V's         |
+|      |          | slot 1's next job with its    |                             | release.                    |
+|      |          | header and three chunks; then |                             |                             |
+|      |          | U's fetch. The third chunk    |                             |                             |
+|      |          | waits for slot 1's release,   |                             |                             |
+|      |          | V's compare waits for the     |                             |                             |
+|      |          | flush, the flush waits for U, |                             |                             |
+|      |          | and U waits for its fetch,    |                             |                             |
+|      |          | behind that chunk.            |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+
+Holds of the ingress
+~~~~~~~~~~~~~~~~~~~~
+
+We read the keyed RTL for every condition under which ``s_axis_tready``
+stays low with a beat offered, and followed what ends each hold through
+slot releases, in-flight holds and queued commands to the beats that it
+finally needs. A hold is a fault of the CR-2 kind when one of those beats
+can only come behind the held one. The table gives each hold in release
+1.1, and the row whose case it was in release 1.0.
+
+============================================ ============================================ ========
+hold                                         what ends it                                 1.0 case
+============================================ ============================================ ========
+block beat of the current job while its data its blocks, which need no further beat       none
+entry is full
+block beat of a waiting job's first two      the current job's blocks, whose packet came  none
+chunks                                       whole before the waiting header
+a waiting job's later beats, its digests or  dropped at once (spoiled job)                CR-2a to
+its node fetch                                                                            CR-2c
+third header for a slot                      refused at once                              CR-2d
+header while the slot's current job is not   its admission, as below                      none
+yet admitted, or its spoiled job's verdict
+not yet asked for
+header, command or released admission while  the staged command is queued or refused      CR-2, CR-2e,
+the command staging holds a command          within 16 cycles; it waits only on jobs with CR-2f
+                                             all their beats taken and queued commands
+                                             that hold their root or key
+root or key beat of a staged or refused      as above; a refused one's beat is dropped    CR-2e,
+configuration                                                                             CR-2f
+command or refused header while the refusal  egress room, which the cache frees           none
+word is not reserved
+root beat while no lane is quiet or a        the lanes' work and the controller's         none
+request is pending                           requests
+sibling, digest or block beat while its lane the lane's transfers                         none
+is busy
+initialization after a reset or a root       256 cycles                                   none
+configuration
+============================================ ============================================ ========
 
 Keyed revision
 --------------

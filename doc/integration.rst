@@ -83,6 +83,19 @@ only when no node of the tree uses it. For full throughput the fabric should
 interleave slots across the four lanes (slot s is on lane ``s / 3``), since
 one lane takes a block beat at most every other cycle.
 
+From release 1.1 the keyed revision never stops on a stream that breaks
+these rules (Tiller-ITE interface, section Stream breaches). A slot's next
+job that sends too much before the release gets a FAIL verdict and a slot
+release of its own. A header for a slot that already holds two jobs, and a
+command that can't wait without a packet that is still to come, are refused.
+A refusal is a new kind of verdict word, with bit 53 set, pass zero and no
+slot release after it. The block cache must accept it. It should count a
+refused job as not run, with the slot's two earlier jobs still in flight,
+and a refused command as not done, so that a flush that was refused is sent
+again and no flush done is awaited for it. A fabric that keeps the rules
+never sees one, so we expect the cache to log it as a fabric fault. One of
+the 64 words of the egress FIFO stays reserved for refusals.
+
 Test
 ----
 

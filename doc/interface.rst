@@ -131,13 +131,16 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
   packets of other slots.
 - A configuration that follows another configuration is sent only after
   every packet of the jobs sent before that earlier configuration. The block
-  parks one root digest at a time and holds the later configuration's root
-  beat, with ``s_axis_tready`` low, until the earlier configuration has
+  parks one root digest at a time. It takes the later configuration's header
+  into its command staging and then holds the root beat, and so the beats
+  after it, with ``s_axis_tready`` low until the earlier configuration has
   completed.
 - At most two flushes and configurations wait at a time, each for the jobs
   sent before it. A third is sent only after every packet of the jobs sent
-  before the first of the two, because the block holds the third, with
-  ``s_axis_tready`` low, until the first has completed.
+  before the first of the two, because the block takes the third into its
+  command staging and one more header or command behind it, and then holds
+  the next header or command, with ``s_axis_tready`` low, until the first
+  has completed.
 - A job in the same level-8 subtree as an earlier update is sent only after
   that update's verdict.
 
@@ -531,9 +534,12 @@ Jobs and commands
 A key load and an epoch swap each wait until all jobs admitted before them
 has finished (released its slot). While they wait, later jobs are admitted
 and take their block beats and node fetches, but their compares and writes
-are held until the load or swap has completed. The block parks one key at a
-time. A key beat that arrives while an earlier key load waits is held, with
-``s_axis_tready`` low, until that load has completed.
+are held until the load or swap has completed. The block queues one key
+load at a time. A later key load's header waits in the command staging, and
+its key beat and any header or command after it are held with
+``s_axis_tready`` low, until the earlier load has completed. Release 1.0
+queued the later load at once and held its key beat instead, which the
+stream sees as the same hold.
 
 If both slots hold the same value, a wrong epoch bit gives the right digest,
 and the job passes. The FAIL outcomes below assume that the slots differ.
@@ -582,8 +588,9 @@ two key loads of one slot      in ingress order; later jobs use the second
                                value
 key loads, swaps, flushes and  in ingress order
 configurations
-second key beat while a key    held with ``s_axis_tready`` low until the
-load waits                     earlier load has completed
+second key load while a key    its key beat held with ``s_axis_tready`` low
+load waits                     until the earlier load has completed, or the
+                               load refused (section Stream breaches)
 job after ``rst_n`` before     computed with the zero value of the cleared
 keys are loaded                slots: all pin fills get FAIL, so all
                                verifies and updates do too; this is defined
@@ -602,6 +609,58 @@ use it                         FAIL, a failing update writes nothing and a
                                not affected; loading the old value again
                                restores them
 ============================== ===============================================
+
+Stream breaches
+~~~~~~~~~~~~~~~
+
+From release 1.1 the keyed revision decides every beat that breaks a slot
+rule or a command rule when the beat arrives, so no stream can stop the
+block. Release 1.0 held such a beat with ``s_axis_tready`` low, as the base
+does, and stopped for good whenever the job or command that it waited for
+needed a packet behind the held beat (Tiller-ITE design review, section
+Found during closure, rows CR-2 to CR-2g).
+
+=========================================== =====================================================
+breach                                      outcome from release 1.1
+=========================================== =====================================================
+a beat of a slot's next job that the slot   the beat, the rest of that job's packet and its node
+rules forbid before the current job's       fetch are taken and dropped; after the current job's
+release: a fifth block beat, a node-fetch   release the next job gets a FAIL verdict and then a
+beat or a pin-fill digest                   slot release; it computes nothing and changes no
+                                            line, pair or root
+a header for a slot that holds a current    the header and its packet are taken and dropped, and
+job and a next job                          a refusal names the job at once; its node fetch is
+                                            dropped when it comes; the slot's two jobs go on, and
+                                            the next one gets FAIL as above
+a flush, configuration, key load or epoch   it waits as in the base if every command that must
+swap that can't be queued at once (two      complete before it waits only on jobs whose packets
+wait, or a root configuration or key load   have all been taken and holds its root or key;
+already waits)                              otherwise it is taken and dropped with its root or
+                                            key beat, has no effect, and a refusal names it
+=========================================== =====================================================
+
+A refusal is a verdict message (``m_axis_tuser`` 0) with bit 53 set and the
+pass bit zero. No slot release follows it. Other verdicts keep bit 53 zero.
+
+===== ======================================================================
+bits  field of a refusal
+===== ======================================================================
+61:57 slot of a refused job, zero for a command
+56:55 job kind of a refused job, 3 for a configuration or command
+53    1
+11:0  leaf or pair index of a refused job
+8     1 for a configuration, 0 for a command (refused commands only)
+7:0   header bits 7:0 of a refused configuration or command
+===== ======================================================================
+
+One word of the egress FIFO stays reserved for a refusal, so a refusal
+never waits for room. A command, and a header that is refused, is taken only
+while that word is reserved and no other command or refusal is on its way
+to the controller. A command that can't be queued is judged 16 cycles after
+it reaches the controller.
+
+A fabric that keeps the rules gets no refusal and no FAIL of this kind, and
+every other outcome in this note is the same for it in both releases.
 
 Resets and scan
 ~~~~~~~~~~~~~~~

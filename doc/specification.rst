@@ -534,11 +534,13 @@ carries the key. It goes through the block in these steps:
 2. The dispatcher passes the command to the controller in order with the
    admissions. It parks the key beat in its key register (``key_data``,
    ``key_slot``, ``key_valid``) once the controller has queued the command,
-   as it does for a root. The register holds one key, so a later key beat
-   waits in the ingress, with ``s_axis_tready`` low, until it is free.
-3. The controller queues the key load like a flush. It runs once no entry
-   admitted before it remains and the key is parked. While it waits or
-   runs, the steps of later entries are held.
+   as it does for a root. The register holds one key.
+3. The controller queues the key load like a flush, but one key load at a
+   time, as it queues one root configuration: a later key load waits in the
+   command staging until the earlier one has completed (release 1.0 queued
+   it and held its key beat in the ingress). It runs once no entry admitted
+   before it remains and the key is parked. While it waits or runs, the
+   steps of later entries are held.
 4. It then sends one key request. The dispatcher takes it at once and, in
    the next cycle, presents a key-load transfer on all four job buses
    together: ``job_kind`` 2 (hold) with ``job_engine`` 7, ``job_epoch`` the
@@ -678,6 +680,45 @@ failing pin fill leaves its pair invalid. Digests already held on chip stay
 correct, and jobs that compare before reaching such a node are not affected.
 Loading the old value into slot s again restores the tree.
 
+Stream breaches
+~~~~~~~~~~~~~~~
+
+Release 1.1 decides at once every beat that breaks a slot rule or a command
+rule (Tiller-ITE interface, section Stream breaches), because a held beat
+can stand in front of the very packet that its wait needs (Tiller-ITE
+design review, rows CR-2 to CR-2g). The change lies in the dispatcher and
+the controller's command block. The lanes, the pins, the clock and the node
+latency are those of release 1.0.
+
+Each slot of the dispatcher counts the block beats of its waiting job. A
+fifth one, a pin-fill digest or the old leaf digest of the waiting job, or
+a node fetch that the current job does not want, marks the waiting job
+spoiled. Its beats are dropped from then on, and at the release it takes
+the slot without an admission and asks the controller for its FAIL verdict
+and slot release. The controller's command block sends both words from
+room reserved for them and returns the release to the dispatcher like any
+other. The staged data entries of a spoiled job are cleared at the release,
+and its node fetch, if it had not begun, is added to the fetches owed to
+the slot (now up to seven). A header for a slot that holds two jobs is
+dropped with its packet, spoils the waiting job and is refused.
+
+The dispatcher also sends the controller, a flag a slot, whether the
+slot's current job still waits for beats of its packet or of its node fetch.
+A command that can't be queued is judged 16 cycles after staging, when the
+flags of every beat taken before it have arrived. It stays staged if each
+command that must complete first (the head of a full queue, or everything
+up to the queued root configuration or key load) waits only on entries
+whose flags are clear and holds its root or key, or is already running.
+Otherwise it is dropped and refused, and the dispatcher drops its root or
+key beat.
+
+The command block keeps one egress word reserved for a refusal, and
+``command_ready`` is high only while it is. The dispatcher takes a command,
+or refuses a header, only while nothing else that may be refused is on its
+way, with a pause of four cycles after each, so one word always suffices.
+A refusal takes free cycles of the egress port and never splits a flush's
+write-back.
+
 Internal interface changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -698,6 +739,19 @@ request_key                1      new: the request is the key broadcast; the
 request_epoch              1      now driven, as in the key-select table above
 request_level              4      now read by the lanes
 request_index              12     now read by the lanes
+slot_owes                  32     new in release 1.1, dispatcher to controller:
+                                  the slot's current job waits for beats
+refuse_valid, _slot,       1, 5,  new in release 1.1: a header that the
+_kind, _index              2, 12  dispatcher refused
+fail_valid, _slot, _kind,  1, 5,  new in release 1.1: a spoiled job whose FAIL
+_index                     2, 12  verdict and release are due
+refuse_idle                1      new in release 1.1, controller to dispatcher:
+                                  the refusal word is reserved and nothing that
+                                  may be refused is staged or pending
+fail_idle                  1      new in release 1.1: the controller takes the
+                                  next spoiled job
+command_refused,           1, 1   new in release 1.1: the staged command was
+refused_data                      refused, and it had a root or key beat
 ========================== ====== ==============================================
 
 Size
