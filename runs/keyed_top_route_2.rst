@@ -90,3 +90,9 @@ Setup +45.3 ps at SS, hold +6.9 ps at FF, IR drop 1.17% (VDD) and 1.02%
 (VSS), coverage 99.8% of lines and 98.7% of branches, mutants 25 of 30 and
 19 of 20 control, engine occupancy 0.982. Our checks across the keyed
 levels all passed there, the key search included.
+
+Its ECO's shift-mode and func-mode passes still read the constraints before
+extraction, so apart from the inputs held by ``TOP_FLAT_HOLD_INPUTS`` on
+extracted wires, this layout's ECO judged the inputs' hold from the late
+reference on the memory's clock pin. The ECO of release 1.1 reads the
+constraints again after extraction.

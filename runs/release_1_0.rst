@@ -150,3 +150,16 @@ every other check, its ``record`` check included::
 
 The survivors are those of the sign-off runs: 9, 23, 27, 29 and 31 in the
 base, 4, 10, 24, 28 and 30 in the keyed top.
+
+Hold of the inputs in the routed ECO
+------------------------------------
+
+The routed ECO of both tops (``flow/scripts/layout_eco.tcl``) reads its
+constraints before extraction. At FF that put the top's port-budget
+reference on a memory's clock pin, 19 ps after the mean of its registers
+(measured on the keyed top, run keyed_top_route_2), so the ECO of both
+released tops judged the inputs' hold from that late reference. The
+sign-off timing and our flat timing check read the routed layouts
+independently and passed, with the input hold figures above. The stages of
+release 1.1 read the constraints again after extraction. The released
+stages keep their order, so that these layouts rebuild unchanged.

@@ -125,3 +125,9 @@ node-cache column. Its own cells take 19% of the core less the macros
 
 Not run here: the whole sign-off run, which comes with the clean make
 signoff.
+
+Its routed ECO read the constraints before extraction, as the released
+stages still do, so it judged the inputs' hold at FF from a port-budget
+reference on a memory's clock pin, which in the keyed top stood 19 ps after
+the mean of the registers (run keyed_top_route_2). The ingress inputs held
++11.0 ps flat in clean_signoff_1 and release_1_0 all the same.
