@@ -29,3 +29,4 @@ $(KEYED11_SRC)/applied: $(KEYED_PATCHES) $(KEYED11_PATCHES) $(KEYED_SOURCES)
 	$(call keyed11_copy,$(KEYED11_SRC),$(KEYED11_PATCHES))
 $(KEYED11_ON_1_0_SRC)/applied: $(KEYED_PATCHES) $(KEYED11_TB_PATCHES) $(KEYED_SOURCES)
 	$(call keyed11_copy,$(KEYED11_ON_1_0_SRC),$(KEYED11_TB_PATCHES))
+include eco/keyed_1_1_layout.mk
