@@ -48,13 +48,14 @@ TEST_JOBS ?= 4
 TEST_PARTS := function lane-place lane-eqcheck lane-early top-early lane-floorplan-check top-floorplan-check checks-fail \
 	keyed-test bench-tiller_top_keyed manifest-check-fails
 
-# The keyed top's design and bench checks. Its coverage and mutants run in
-# make signoff only.
+# The keyed top's design and bench checks, on release 1.1, whose bench adds
+# the stream tests to release 1.0's. Its coverage and mutants run in make
+# signoff only.
 BENCH_THREADS ?= 2
 .PHONY: bench-tiller_top_keyed
-bench-tiller_top_keyed: $(KEYED_SRC)/applied
-	signoff run signoff/tiller_top_keyed.toml -j $(BENCH_THREADS) --only lock,design,bench \
-	  --out build/signoff/tiller_top_keyed.bench
+bench-tiller_top_keyed: $(KEYED11_SRC)/applied
+	signoff run signoff/tiller_top_keyed_1_1.toml -j $(BENCH_THREADS) --only lock,design,bench \
+	  --out build/signoff/tiller_top_keyed_1_1.bench
 
 .PHONY: test-parts
 test:

@@ -30,3 +30,40 @@ $(KEYED11_SRC)/applied: $(KEYED_PATCHES) $(KEYED11_PATCHES) $(KEYED_SOURCES)
 $(KEYED11_ON_1_0_SRC)/applied: $(KEYED_PATCHES) $(KEYED11_TB_PATCHES) $(KEYED_SOURCES)
 	$(call keyed11_copy,$(KEYED11_ON_1_0_SRC),$(KEYED11_TB_PATCHES))
 include eco/keyed_1_1_layout.mk
+
+# NEW LAYOUT IN THE FROZEN FLOORPLAN
+# The routed ECO of the 1.1 RTL into the 1.0 keyed top (eco/keyed_1_1_layout.mk)
+# missed setup by 121.8 ps at SS (run keyed_top_eco_1), so release 1.1 lays
+# the keyed top out anew, by the keyed revision's rules: the frozen outline,
+# pin records, macro places, regions and grid, on the 1.1 netlist, in
+# build/keyed11/top_new, against release 1.0's keyed lane. Its routed ECO
+# reads the constraints again after extraction. make keyed11-TARGET runs
+# the base's TARGET so (for example make keyed11-top-final).
+KEYED11_TOP := $(KEYED11)/top_new
+KEYED11_LANE_RTL = $(KEYED_SRC)/rtl/tiller_pkg.sv $(KEYED_SRC)/rtl/common/tiller_clock_gate.sv \
+	$(KEYED_SRC)/rtl/common/tiller_regfile_64x64.sv $(sort $(wildcard $(KEYED_SRC)/rtl/lane/*.sv))
+KEYED11_VARS = $(KEYED_VARS) RTL_ROOT=$(KEYED11_SRC)/ LANE_RTL="$(KEYED11_LANE_RTL)" TOP_BUILD=$(KEYED11_TOP) \
+	TOP_ECO_SCRIPT=layout_eco_extracted.tcl TOP_EXTRA_INPUTS_6_1_shift_eco=flow/scripts/layout_eco.tcl \
+	TOP_EXTRA_INPUTS_6_final=flow/scripts/layout_eco.tcl HANDOFF=build/handoff/keyed11 \
+	TOP_SIGNOFF_CONFIG=signoff/tiller_top_keyed_1_1.toml TOP_SIGNOFF_OUT=build/signoff/tiller_top_keyed_1_1 \
+	SIGNOFF_CHECKS_OUT=build/signoff-checks/keyed11 KEYED_SRC=$(KEYED11_SRC)
+
+keyed11-%: $(KEYED_SRC)/applied $(KEYED11_SRC)/applied
+	$(MAKE) --no-print-directory $(KEYED11_VARS) $*
+
+# RELEASE 1.1 SIGN-OFF
+# The 1.1 keyed top's sign-off run, then our checks across the 1.1 pair
+# (release 1.0's keyed lane and the 1.1 top), the scan and reset
+# simulations and the key search on its netlist, each step even when one
+# before it failed.
+.PHONY: layouts-keyed11 signoff-keyed11
+layouts-keyed11: $(KEYED_SRC)/applied $(KEYED11_SRC)/applied
+	$(MAKE) -j 1 $(KEYED11_VARS) top-final
+
+signoff-keyed11: $(KEYED_SRC)/applied $(KEYED11_SRC)/applied
+	status=0; \
+	$(MAKE) -j 1 $(KEYED11_VARS) top-final top-signoff || status=1; \
+	$(MAKE) -j 1 $(KEYED11_VARS) signoff-layout-checks || status=1; \
+	$(MAKE) -j 1 $(KEYED11_VARS) signoff-simulation-checks || status=1; \
+	$(MAKE) -j 1 $(KEYED11_VARS) keyed-key-search keyed-bad-key-search || status=1; \
+	exit $$status

@@ -112,21 +112,25 @@ $($(1)_RESULTS)/$(2).odb: $($(1)_BUILD)/stages/$(2).inputs
 	@$(call layout_stage_env,$(1)) $(5) LAYOUT_IN=$(4) LAYOUT_OUT=$$@ LAYOUT_DEF=$($(1)_BUILD)/stages/$(2).def \
 	  $$(call layout_script,flow/scripts/$(3),$($(1)_BUILD)/stages/$(2).log,$(6))
 
-$($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS) FORCE
-	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS),$(call layout_stage_env,$(1)) $(5))
+$($(1)_BUILD)/stages/$(2).inputs: $(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS) \
+	  $($(1)_EXTRA_INPUTS_$(2)) FORCE
+	$$(call input_record,$$@,$(4) flow/scripts/$(3) $(LAYOUT_STAGE_SCRIPTS) $($(1)_CONSTRAINTS) $($(1)_STAGE_INPUTS) \
+	  $($(1)_EXTRA_INPUTS_$(2)),$(call layout_stage_env,$(1)) $(5))
 endef
 
 # The stages of a level. The routed ECO runs in mode shift first, whose
-# links between the top's clocks need hold repair, then in mode func.
+# links between the top's clocks need hold repair, then in mode func, with
+# the level's ECO_SCRIPT (release 1.1's keyed top reads its constraints
+# again after extraction).
 # $(1) level, $(2) placed database
 define layout_stages
 $(eval $(call layout_stage,$(1),4_cts,layout_cts.tcl,$(2),$(call layout_cts_settings,$(1))))
 $(eval $(call layout_stage,$(1),5_1_grt,layout_grt.tcl,$($(1)_RESULTS)/4_cts.odb,$(call layout_grt_settings,$(1))))
 $(eval $(call layout_stage,$(1),5_2_route,layout_route.tcl,$($(1)_RESULTS)/5_1_grt.odb,,$($(1)_ROUTE_THREADS)))
 $(eval $(call layout_stage,$(1),5_3_fillcell,layout_fill.tcl,$($(1)_RESULTS)/5_2_route.odb,$(call layout_fill_settings,$(1))))
-$(eval $(call layout_stage,$(1),6_1_shift_eco,layout_eco.tcl,$($(1)_RESULTS)/5_3_fillcell.odb,$(call layout_eco_settings,$(1)) \
+$(eval $(call layout_stage,$(1),6_1_shift_eco,$(or $($(1)_ECO_SCRIPT),layout_eco.tcl),$($(1)_RESULTS)/5_3_fillcell.odb,$(call layout_eco_settings,$(1)) \
 	LAYOUT_MODE=shift LAYOUT_SDC=$($(1)_SHIFT_SDC)))
-$(eval $(call layout_stage,$(1),6_final,layout_eco.tcl,$($(1)_RESULTS)/6_1_shift_eco.odb,$(call layout_eco_settings,$(1)) \
+$(eval $(call layout_stage,$(1),6_final,$(or $($(1)_ECO_SCRIPT),layout_eco.tcl),$($(1)_RESULTS)/6_1_shift_eco.odb,$(call layout_eco_settings,$(1)) \
 	LAYOUT_MODE=func))
 endef
 

@@ -9,7 +9,7 @@ the outcomes that the interface note gives for release 1.1 (Tiller-ITE
 interface, sections Fabric rules, Keyed revision, Keyed fabric rules and
 Stream breaches). The tests and the reference model's new rules stand in
 ``eco/keyed_1_1/tb.patch`` (sha256 ``f687f209f4b3``), and the 1.1 keyed
-top's design file (``designs/tiller_top_keyed_eco.json``) chains them into
+top's design file (``designs/tiller_top_keyed_1_1.json``) chains them into
 six of the keyed bench's twelve run lines.
 
 Build and runs
