@@ -46,7 +46,7 @@ KEYED11_VARS = $(KEYED_VARS) RTL_ROOT=$(KEYED11_SRC)/ LANE_RTL="$(KEYED11_LANE_R
 	TOP_ECO_SCRIPT=layout_eco_extracted.tcl TOP_EXTRA_INPUTS_6_1_shift_eco=flow/scripts/layout_eco.tcl \
 	TOP_EXTRA_INPUTS_6_final=flow/scripts/layout_eco.tcl HANDOFF=build/handoff/keyed11 \
 	TOP_SIGNOFF_CONFIG=signoff/tiller_top_keyed_1_1.toml TOP_SIGNOFF_OUT=build/signoff/tiller_top_keyed_1_1 \
-	SIGNOFF_CHECKS_OUT=build/signoff-checks/keyed11
+	SIGNOFF_CHECKS_OUT=build/signoff-checks/keyed11 TOP_IMAGE_FILE=doc/images/tiller_top_keyed_1_1_routed.png
 
 keyed11-%: $(KEYED_SRC)/applied $(KEYED11_SRC)/applied
 	$(MAKE) --no-print-directory $(KEYED11_VARS) $*
@@ -67,3 +67,8 @@ signoff-keyed11: $(KEYED_SRC)/applied $(KEYED11_SRC)/applied
 	$(MAKE) -j 1 $(KEYED11_VARS) signoff-simulation-checks || status=1; \
 	$(MAKE) -j 1 $(KEYED11_VARS) keyed-key-search keyed-bad-key-search || status=1; \
 	exit $$status
+
+# The hand-off views of the 1.1 pair, with those of both revisions.
+ifeq ($(KEYED_REVISION),)
+handoff: keyed11-handoff
+endif

@@ -398,9 +398,10 @@ $(TOP_REPORTS)/%.timing: $(TOP_FINAL_DB) flow/constraints/tiller_top.%.sdc flow/
 
 # TOP ROUTED PICTURE
 .PHONY: top-routed-image
+TOP_IMAGE_FILE ?= doc/images/tiller_top_routed.png
 top-routed-image: $(TOP_FINAL_DEF)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=doc/images/tiller_top_routed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=$(TOP_IMAGE_FILE) \
 	  IMAGE_LEFS="$(TOP_MACRO_LEFS)" IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init flow/scripts/save_image.tcl > $(TOP_BUILD)/routed_image.log 2>&1
 
@@ -452,24 +453,31 @@ handoff: $(HANDOFF)/tiller_lane/tiller_lane.v $(HANDOFF)/tiller_top/tiller_top.v
 
 # RELEASE MANIFEST
 # make handoff ends with the SHA-256 of each level's final DEF and hand-off
-# views, both revisions, in build/handoff/manifest.sha256. make
+# views, base and keyed 1.0 and 1.1, in build/handoff/manifest.sha256. make
 # manifest-check sums the same files again and compares them with the
 # release's committed manifest, so that a rebuilt release can be compared
-# with the released one after the old build is gone.
+# with the released one after the old build is gone. Release 1.1's holds
+# release 1.0's 40 entries unchanged (run release_1_1).
 ifeq ($(KEYED_REVISION),)
-RELEASE_MANIFEST ?= runs/release_1_0.sha256
+RELEASE_MANIFEST ?= runs/release_1_1.sha256
 MANIFEST := $(HANDOFF)/manifest.sha256
 MANIFEST_SCRIPT := flow/scripts/release_manifest.py
 handoff_views = $(addprefix $(1)/$(2)/$(2),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .func.sdc .shift.sdc)
-MANIFEST_FILES = $(LANE_FINAL_DEF) $(TOP_FINAL_DEF) $(KEYED)/lane/tiller_lane.final.def $(KEYED)/top/tiller_top.final.def \
+MANIFEST_FILES_1_0 = $(LANE_FINAL_DEF) $(TOP_FINAL_DEF) $(KEYED)/lane/tiller_lane.final.def $(KEYED)/top/tiller_top.final.def \
 	$(foreach folder,$(HANDOFF) $(HANDOFF)/keyed,$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(folder),$(design))))
+MANIFEST_FILES = $(MANIFEST_FILES_1_0) $(KEYED11_TOP)/tiller_top.final.def \
+	$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(HANDOFF)/keyed11,$(design)))
 
 handoff:
 	python3 $(MANIFEST_SCRIPT) write $(MANIFEST) $(MANIFEST_FILES)
 
-.PHONY: manifest-check manifest-check-fails
+# manifest-check-1-0 compares release 1.0's files alone with its manifest.
+.PHONY: manifest-check manifest-check-1-0 manifest-check-fails
 manifest-check:
 	python3 $(MANIFEST_SCRIPT) check $(RELEASE_MANIFEST) $(HANDOFF)/manifest.check.sha256 $(MANIFEST_FILES)
+
+manifest-check-1-0:
+	python3 $(MANIFEST_SCRIPT) check runs/release_1_0.sha256 $(HANDOFF)/manifest.check_1_0.sha256 $(MANIFEST_FILES_1_0)
 
 # The comparison on two bad inputs that need no layout: the release manifest
 # against a copy whose first sum is altered, and against a copy without its
