@@ -5,7 +5,7 @@ A monitor of the base revision's fabric rules (Tiller-ITE interface, section
 Fabric rules) for the base top bench, its twelve base runs and its probe.
 The monitor is ``tb/top/tiller_fabric_rules.sv``: a module that watches the
 ports of ``tiller_top`` only (``s_axis_*`` in ``clk``, ``m_axis_*`` in
-``cclk``) and a ``bind`` into ``tiller_top``. It is the last bench file of
+``cclk``), instantiated in the bench beside the DUT. It is the last bench file of
 ``designs/tiller_top.json``. ``designs/tiller_top_keyed.json`` does not list
 it, so the keyed bench, which the keyed revision's test patch makes from the
 same bench file, runs without it, and the bench file itself is unchanged.
@@ -184,3 +184,13 @@ packet is still open then, so such a beat of the same kind is a block beat
 of the next job, as the block takes it too, and one of another kind a
 ``tuser`` change within a packet. We did not check that the probe streams
 pass without the monitor.
+
+The runs above bound the monitor into ``tiller_top``. The sign-off
+command's design check then failed the base top on that ``bind``, since a
+bench may not reach inside the design (run ``top.design_bind``), and a bind
+into the bench module fails the same way. The monitor is now an instance
+in ``tiller_top_tb.sv`` beside the DUT, with the same connections, and the
+keyed test patch takes the instance out of the keyed bench, whose file is
+unchanged. The design check passes with it. The twelve base runs with the
+instance ran in the CI trial of the landed commit (README, section
+Running); the probe was not run again.

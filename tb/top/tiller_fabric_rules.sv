@@ -422,19 +422,3 @@ module tiller_fabric_rules
   end
 
 endmodule
-
-bind tiller_top tiller_fabric_rules fabric_rules (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .cclk          (cclk),
-  .s_axis_tdata  (s_axis_tdata),
-  .s_axis_tvalid (s_axis_tvalid),
-  .s_axis_tready (s_axis_tready),
-  .s_axis_tlast  (s_axis_tlast),
-  .s_axis_tid    (s_axis_tid),
-  .s_axis_tuser  (s_axis_tuser),
-  .m_axis_tdata  (m_axis_tdata),
-  .m_axis_tvalid (m_axis_tvalid),
-  .m_axis_tready (m_axis_tready),
-  .m_axis_tuser  (m_axis_tuser)
-);
