@@ -719,6 +719,10 @@ way, with a pause of four cycles after each, so one word always suffices.
 A refusal takes free cycles of the egress port and never splits a flush's
 write-back.
 
+The synthesis of the 1.1 top gave 35,642 cells and 7,610 registers, against
+33,438 and 7,261 in release 1.0, and 275 um2 more of cells, inside the
+frozen outline (run release_1_1).
+
 Internal interface changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
