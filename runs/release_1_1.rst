@@ -112,8 +112,10 @@ The keyed lane's run in the clone passed, as in release_1_0::
    SIGNOFF PASS tiller_lane_keyed: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The 1.1 keyed top's run (``signoff run signoff/tiller_top_keyed_1_1.toml
--j 6 --record``, started at 14:13) had passed 26 checks when we landed at
-16:10, and its mutants, DRC, levels, goals and faults were still running::
+-j 6 --record``, started at 14:13) had passed 27 checks when we landed,
+and its DRC, levels, goals and faults were still running::
+
+   PASS  mutants      2 of 2 items passed, 6325 s
 
    PASS  frozen       3 of 3 items passed, 704 s
    PASS  equiv        6 of 6 items passed, 596 s
@@ -126,13 +128,17 @@ The 1.1 keyed top's run (``signoff run signoff/tiller_top_keyed_1_1.toml
 
 The others that passed are lock, size, structure, design, rtl, grid,
 parasitics, placement, corners, crossings, coverage, power, routing,
-macros, exceptions, clocks, constrained and sdc. Its release run
-(``--release``, started at 14:40) had passed 27 checks by then. Neither run
-ended before the landing, which ended them, so release 1.1 has no sign-off
-verdict yet, no record of its figures in ``runs/signoff.csv`` and no
-release bars. Its mutant score is not known: the draw of the 1.1 RTL is
-new, and where it stays under 85% the configuration needs its own row in
-``signoff/pending`` before a run can end OPEN.
+macros, exceptions, clocks, constrained and sdc. The mutants of the 1.1
+RTL passed the bars: 27 of 30 caught (90%, one of them by a hang), with 3
+proved equivalent and 2 set aside, and 18 of 20 control mutants. The draw
+is new, since the RTL changed. Its survivors are 11 (the second queued
+command's hold term), 24 (bit 19 of the tag word, read only by an
+assertion) and 28 (a staging write clock inverted), the kinds of release
+1.0's survivors 10, 24 and 28; control survivors 93 and 95. Its release
+run (``--release``, started at 14:40) had passed 27 checks by then.
+Neither run ended before the landing, which ended them, so release 1.1
+has no sign-off verdict yet, no record of its figures in
+``runs/signoff.csv`` and no release bars.
 
 Manifest
 --------
