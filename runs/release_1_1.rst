@@ -112,33 +112,36 @@ The keyed lane's run in the clone passed, as in release_1_0::
    SIGNOFF PASS tiller_lane_keyed: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The 1.1 keyed top's run (``signoff run signoff/tiller_top_keyed_1_1.toml
--j 6 --record``, started at 14:13) had passed 27 checks when we landed,
-and its DRC, levels, goals and faults were still running::
-
-   PASS  mutants      2 of 2 items passed, 6325 s
+-j 6 --record``, 14:13 to 16:05) signed it off::
 
    PASS  frozen       3 of 3 items passed, 704 s
    PASS  equiv        6 of 6 items passed, 596 s
-   PASS  bench        16 of 16 items passed
    PASS  slack        36 of 36 items passed
-   PASS  electrical   13 of 13 items passed
    PASS  lvs          7 of 7 items passed, 2165 s
    PASS  gatesim      24 of 24 items passed, 3537 s
    PASS  ir           2 of 2 items passed, 3612 s
+   PASS  mutants      2 of 2 items passed, 6325 s
+   PASS  drc          3 of 3 items passed, 6705 s
+         note: 173527 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS tiller_top_keyed_1_1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The others that passed are lock, size, structure, design, rtl, grid,
-parasitics, placement, corners, crossings, coverage, power, routing,
-macros, exceptions, clocks, constrained and sdc. The mutants of the 1.1
-RTL passed the bars: 27 of 30 caught (90%, one of them by a hang), with 3
-proved equivalent and 2 set aside, and 18 of 20 control mutants. The draw
-is new, since the RTL changed. Its survivors are 11 (the second queued
-command's hold term), 24 (bit 19 of the tag word, read only by an
-assertion) and 28 (a staging write clock inverted), the kinds of release
-1.0's survivors 10, 24 and 28; control survivors 93 and 95. Its release
-run (``--release``, started at 14:40) had passed 27 checks by then.
-Neither run ended before the landing, which ended them, so release 1.1
-has no sign-off verdict yet, no record of its figures in
-``runs/signoff.csv`` and no release bars.
+Its figures went into ``runs/signoff.csv`` with ``--record``: 35,632
+synthesized cells, cell area 7,190.1 um2, power 198.1 mW, setup +8.3 ps at
+SS and hold +8.0 ps at FF. The mutants of the 1.1 RTL passed the bars: 27
+of 30 caught (90%, one of them by a hang), with 3 proved equivalent and 2
+set aside, and 18 of 20 control mutants. The draw is new, since the RTL
+changed. Its survivors are 11 (the second queued command's hold term), 24
+(bit 19 of the tag word, read only by an assertion) and 28 (a staging
+write clock inverted), the kinds of release 1.0's survivors 10, 24 and 28;
+control survivors 93 and 95.
+
+The release run (``--release``, started at 14:40 in another folder of the
+same clone) had not ended at the landing, which ended it, so the release
+bars of release 1.1 were not judged. Our IR split check of the 1.1 pair
+then passed on the finished report::
+
+   PASS IR split: 0 failures, worst rail 1.815 % of the supply, limit 3 %
 
 Manifest
 --------
@@ -153,8 +156,8 @@ Not run
 
 - ``make signoff`` as one command, and the sign-off runs of the base lane
   and top and of release 1.0's keyed top in this clone.
-- Our IR split check of the 1.1 pair, which reads the top's finished
-  sign-off report.
+- The release run of the 1.1 keyed top (``signoff run --release``), ended
+  by the landing before its end.
 - The commits after ``ffb391a`` change the base bench's monitor (an
   instance in place of a bind), make signoff's chain and the manifest
   rules; none changes a layout or the keyed benches. CI passed on a clean

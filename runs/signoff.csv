@@ -63,3 +63,22 @@ tiller_top_keyed,setup_slack_ns,0.04531
 tiller_top_keyed,synth_cells,33428
 tiller_top_keyed,timed_endpoints,41137
 tiller_top_keyed,wire_length_um,1.18065e+06
+tiller_top_keyed_1_1,bench_block_bytes,147456
+tiller_top_keyed_1_1,bench_compressions,2340
+tiller_top_keyed_1_1,bench_engines,12
+tiller_top_keyed_1_1,bench_workload_cycles,12908
+tiller_top_keyed_1_1,block_gbytes_per_s,10.2813
+tiller_top_keyed_1_1,cell_area_um2,7190.07
+tiller_top_keyed_1_1,core_area_um2,96328.2
+tiller_top_keyed_1_1,die_area_um2,99053.8
+tiller_top_keyed_1_1,engine_occupancy,0.981949
+tiller_top_keyed_1_1,excepted_endpoints,80
+tiller_top_keyed_1_1,exceptions,13
+tiller_top_keyed_1_1,hold_slack_ns,0.008013
+tiller_top_keyed_1_1,max_delays_ns,1
+tiller_top_keyed_1_1,period_ns,1.111
+tiller_top_keyed_1_1,power_mw,198.109
+tiller_top_keyed_1_1,setup_slack_ns,0.008258
+tiller_top_keyed_1_1,synth_cells,35632
+tiller_top_keyed_1_1,timed_endpoints,42882
+tiller_top_keyed_1_1,wire_length_um,1.24338e+06

@@ -45,4 +45,4 @@ release_1_0,tiller_top (make signoff from a clean checkout of 1de0b98),6 final a
 release_1_0,tiller_lane keyed (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF PASS),clk,36.4 (sign-off SS),0.0,5.6 (sign-off FF),0 (real tracks),0 (drc; router 0),6138.4,55.8,156.5 x 79.4
 release_1_0,tiller_top keyed (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF OPEN: mutants),clk,45.3 (sign-off SS),0.0,6.9 (sign-off FF),0 (real tracks),0 (drc; router 0),6574.4,71.2,274.8 x 360.5
 keyed_top_eco_1,tiller_top keyed 1.1 (routed ECO of the 1.1 RTL into the 1.0 keyed top),6 final and GDS (sign-off slack FAIL),clk,-121.8 (sign-off SS),-64250 (1236 endpoints),-5.8 (sign-off FF),0,0 (router),not recorded,not recorded,274.8 x 360.5
-release_1_1,tiller_top keyed 1.1 (new layout in the frozen floorplan; clean clone of ffb391a),6 final and GDS (sign-off run not finished at landing),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (router; sign-off DRC not finished),not recorded,not recorded,274.8 x 360.5
+release_1_1,tiller_top keyed 1.1 (new layout in the frozen floorplan; clean clone of ffb391a),6 final and GDS (SIGNOFF PASS),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (drc; router 0),7190.1,not recorded,274.8 x 360.5
