@@ -46,3 +46,5 @@ release_1_0,tiller_lane keyed (make signoff from a clean checkout of 1de0b98),6 
 release_1_0,tiller_top keyed (make signoff from a clean checkout of 1de0b98),6 final and GDS (SIGNOFF OPEN: mutants),clk,45.3 (sign-off SS),0.0,6.9 (sign-off FF),0 (real tracks),0 (drc; router 0),6574.4,71.2,274.8 x 360.5
 keyed_top_eco_1,tiller_top keyed 1.1 (routed ECO of the 1.1 RTL into the 1.0 keyed top),6 final and GDS (sign-off slack FAIL),clk,-121.8 (sign-off SS),-64250 (1236 endpoints),-5.8 (sign-off FF),0,0 (router),not recorded,not recorded,274.8 x 360.5
 release_1_1,tiller_top keyed 1.1 (new layout in the frozen floorplan; clean clone of ffb391a),6 final and GDS (SIGNOFF PASS),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (drc; router 0),7190.1,not recorded,274.8 x 360.5
+release_1_1,tiller_top keyed 1.1 (one make signoff from a clean checkout of 847999f),6 final and GDS (SIGNOFF PASS),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (drc; router 0),7190.1,not recorded,274.8 x 360.5
+release_1_1,tiller_top keyed 1.1 (signoff run --release on 847999f),6 final and GDS (SIGNOFF PASS; record 21 of 21),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (drc; router 0),7190.1,not recorded,274.8 x 360.5
