@@ -174,7 +174,10 @@ took the same user time as the old one on the 1.0 RTL (14.83 s against
 tests joined scaled by the same 5.7%, the eight tests take about 3.7 G,
 5.9% of the bench as released. The sign-off command measured 34.8 s for
 that bench (run ``top_keyed.fn5``), so the 1.1 bench should need about
-38.8 s of its 40 s; the sign-off command has not run it.
+38.8 s of its 40 s; the sign-off command had not run it then. It has
+since measured 37.0 s in the record run of release_1_1 and 33.1 s in that
+release's make signoff and release run (``rtl_simulation_s`` of the bench
+check in each report), each beside another sign-off run.
 
 Not checked
 -----------
