@@ -19,9 +19,10 @@ Clocks and resets
   each low for at least 16 cycles of its clock. To empty the egress FIFO,
   hold both low together for at least 16 cycles of each clock, as at
   power-up.
-- After ``rst_n`` the block is ready when ``s_axis_tready`` rises, 256
-  cycles after the reset ends. It must then get a configuration packet (root
-  and depth) and pin fills of pairs 1 to 255, parents before children,
+- After ``rst_n`` the block is ready when ``s_axis_tready`` rises, 258
+  cycles of ``clk`` after ``rst_n`` rises at the pin (two synchronizer
+  cycles and the 256-cycle initialization). It must then get a
+  configuration packet (root and depth) and pin fills of pairs 1 to 255, parents before children,
   before verifies can pass. In the keyed revision the keys come first
   (section Keys after reset).
 
@@ -79,9 +80,13 @@ follow their job's header; an update's old leaf digest is its last beat; and
 a job in the level-8 subtree of an earlier update waits for that update's
 verdict. In the keyed revision the fabric also keeps each node's epoch bit
 with the node and sends the bits in the job headers, and it loads a key slot
-only when no node of the tree uses it. For full throughput the fabric should
-interleave slots across the four lanes (slot s is on lane ``s / 3``), since
-one lane takes a block beat at most every other cycle.
+only when no node of the tree uses it. For full throughput the fabric sends
+block beats in a fixed rotation over the slots, lane by lane (slots 0, 3, 6,
+9, 1, 4, 7, 10, 2, 5, 8, 11; slot s is on lane ``s / 3``), because one lane
+takes a block beat at most every other cycle and a beat for a full staging
+holds up every later beat. The testbench's workload sends in this order and
+reaches an engine occupancy of 0.982 (run ``release_1_0``). Slots in random
+order leave engines idle.
 
 From release 1.1 the keyed revision never stops on a stream that breaks
 these rules (Tiller-ITE interface, section Stream breaches). A slot's next
@@ -100,8 +105,8 @@ Test
 ----
 
 The block has full scan with eight chains, ``scan_in[7:0]`` on the west edge
-and ``scan_out[7:0]`` on the east edge, shifted at 10 MHz with ``scan_en``
-high. In functional operation ``scan_en`` must be low. The chains run
+and ``scan_out[7:0]`` on the east edge, shifted at 100 MHz (10 ns) with
+``scan_en`` high. In functional operation ``scan_en`` must be low. The chains run
 through ``u_lane0`` to ``u_lane3`` first and then through the top's own
 flops.
 

@@ -47,7 +47,9 @@ s_axis_tdata[255:0] in    clk     ingress data
 s_axis_tvalid       in    clk     ingress beat valid
 s_axis_tready       out   clk     ingress beat accepted
 s_axis_tlast        in    clk     last beat of a packet
-s_axis_tid[4:0]     in    clk     slot of a job packet
+s_axis_tid[4:0]     in    clk     slot of a job packet or node fetch, not
+                                  read for configuration and command
+                                  packets
 s_axis_tuser[2:0]   in    clk     packet kind
 m_axis_tdata[63:0]  out   cclk    egress data
 m_axis_tvalid       out   cclk    egress word valid
@@ -74,8 +76,8 @@ The block has ``4 x ENGINES`` slots, one for each round engine. ENGINES is
 the number of engines in a lane and is 3 in this revision, so slots 0 to 11
 are used. Slot s runs on engine ``s mod ENGINES`` of lane ``s / ENGINES``.
 Each slot holds at most one job at a time. A job is a verify, an update or a
-pin fill. A packet whose ``s_axis_tid`` names a slot of 4 x ENGINES or more
-is taken and discarded.
+pin fill. A job or node-fetch packet whose ``s_axis_tid`` names a slot of 4 x
+ENGINES or more is taken and discarded.
 
 Ingress packets
 ---------------
@@ -116,6 +118,10 @@ levels D down to 9: beat k (k = 0 for the first) is the sibling of the path
 node at level D - k. The fabric sends a node fetch for every verify and
 update, in the same slot, at any time after the job's header.
 
+Within a slot, a verify, update or pin-fill packet starts only after the
+previous one has ended. The node fetch may come at any time after its job's
+header, also between the beats of the job's own packet.
+
 Fabric rules
 ------------
 
@@ -128,7 +134,8 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
   node fetch or pin-fill digests.
 - An update's old leaf digest is the last beat of its packet.
 - Configuration and command packets may be sent at any time, between the
-  packets of other slots.
+  packets of other slots. A configuration packet's two beats are sent back
+  to back.
 - A configuration that follows another configuration is sent only after
   every packet of the jobs sent before that earlier configuration. The block
   parks one root digest at a time. It takes the later configuration's header
@@ -147,7 +154,8 @@ that breaks the last one gets FAIL verdicts, never a corrupt tree.
 A block beat for a slot whose staging is full, and a beat that the block
 cannot take for any other reason, is held off with ``s_axis_tready`` low.
 The block takes beats of other slots only after that beat, so the stream is
-handled in order.
+handled in order. An idle block holds ``s_axis_tready`` high. It does not
+wait for ``s_axis_tvalid``.
 
 Egress messages
 ---------------
@@ -207,8 +215,8 @@ node is written where it is held: into its cache line if that line is valid,
 into its pinned pair at levels 1 to 8, and into the root. For every node at
 levels 9 to D a node write-back is sent, whether or not it was cached. The
 PASS verdict is sent once level 9 has been written. The slot is released
-once the root has been written. Pinned nodes that an update changed are
-dirty until a flush writes them out.
+once the root has been written. Pinned nodes that an update wrote, changed
+or not, are dirty until a flush writes them out.
 
 Pin fill
 ~~~~~~~~
@@ -312,10 +320,14 @@ rst_n alone              The core, the lanes and the FIFO write side reset.
                          the 256-cycle initialization that follows it.
                          A message whose last word was not yet written is
                          dropped whole; every complete message already in
-                         the FIFO is still delivered.
+                         the FIFO is still delivered. Dirty pinned nodes
+                         and the root are lost, so after an ``rst_n`` that
+                         no flush preceded, the tree in DRAM must be
+                         rebuilt before the configuration.
 crst_n alone             The FIFO read side and ``m_axis_`` reset.
-                         ``m_axis_tvalid`` is low during the reset. Delivery
-                         then restarts at the first word of the message that
+                         ``m_axis_tvalid`` is low from the third ``cclk``
+                         cycle after ``crst_n`` falls, and a word taken
+                         before then is delivered. Delivery then restarts at the first word of the message that
                          was in progress. The core holds its messages back
                          through egress room meanwhile.
 both together            All of the above, and the FIFO is emptied.
@@ -558,7 +570,9 @@ base rule on a configuration that follows another.
   swap if slot 1 was current, before any verify, update or pin fill
   (Integration notes, section Keys after reset).
 - Header and pin-fill epoch bits are the bits that the fabric keeps with
-  those nodes.
+  those nodes. For a pinned node or the root that an update has rewritten
+  since the last flush, the bit is the slot that was current for that
+  update.
 - A slot is loaded only when no node of the tree uses it. At D = 12 this
   means that, after the swap away from the slot, all internal nodes have
   been rewritten under the other slot and flushed (Tiller-ITE
@@ -634,10 +648,12 @@ job and a next job                          a refusal names the job at once; its
                                             the next one gets FAIL as above
 a flush, configuration, key load or epoch   it waits as in the base if every command that must
 swap that can't be queued at once (two      complete before it waits only on jobs whose packets
-wait, or a root configuration or key load   have all been taken and holds its root or key;
-already waits)                              otherwise it is taken and dropped with its root or
+wait, or a root configuration while another have all been taken and holds its root or key;
+waits, or a key load while another waits)   otherwise it is taken and dropped with its root or
                                             key beat, has no effect, and a refusal names it
 =========================================== =====================================================
+
+A slot's node fetches are sent in the order of their jobs' headers.
 
 A refusal is a verdict message (``m_axis_tuser`` 0) with bit 53 set and the
 pass bit zero. No slot release follows it. Other verdicts keep bit 53 zero.

@@ -368,9 +368,10 @@ Decisions where the specification is silent
 - Egress room is reserved in the cycle the step issues, after its hold
   check, so a held step holds no room. A flush reserves room for one
   write-back at a time, because its write-backs can exceed the FIFO.
-- A flush writes back the root only when it is dirty. The interface note
-  can be read as sending the root every time, and the testbench must know
-  which.
+- The block sends a write-back of the root with every flush, dirty or not.
+  The models write the root back only when it is dirty, which differs from
+  the block. The models check every value that they write back against the
+  serial tree.
 - One command is held at a time. A command waits for every entry admitted
   before it, and later entries are held until it completes.
 - In a cycle in which the result path handles a result, a step that needs
