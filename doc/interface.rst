@@ -643,9 +643,9 @@ release: a fifth block beat, a node-fetch   release the next job gets a FAIL ver
 beat or a pin-fill digest                   slot release; it computes nothing and changes no
                                             line, pair or root
 a header for a slot that holds a current    the header and its packet are taken and dropped, and
-job and a next job                          a refusal names the job at once; its node fetch is
-                                            dropped when it comes; the slot's two jobs go on, and
-                                            the next one gets FAIL as above
+job and a next job                          a refusal names the job (timing below); its node
+                                            fetch is dropped when it comes; the slot's two jobs go
+                                            on, and the next one gets FAIL as above
 a flush, configuration, key load or epoch   it waits as in the base if every command that must
 swap that can't be queued at once (two      complete before it waits only on jobs whose packets
 wait, or a root configuration while another have all been taken and holds its root or key;
@@ -669,11 +669,15 @@ bits  field of a refusal
 7:0   header bits 7:0 of a refused configuration or command
 ===== ======================================================================
 
-One word of the egress FIFO stays reserved for a refusal, so a refusal
-never waits for room. A command, and a header that is refused, is taken only
-while that word is reserved and no other command or refusal is on its way
-to the controller. A command that can't be queued is judged 16 cycles after
-it reaches the controller.
+One word of the egress FIFO stays reserved for a refusal, so a refusal never
+waits for room. A command, and a header that is refused, is taken only while
+that word is reserved and no other command or refusal is on its way to the
+controller. A command that can't be queued is judged 16 cycles after it
+reaches the controller. A refusal enters the egress FIFO 6 to 14 cycles of
+``clk`` after a refused header is taken at the pins, and 22 to 30 cycles
+after the header of a refused command. Cycles in which the beat waits in the
+ingress, behind a held beat or for an earlier command or refusal, come on
+top.
 
 A fabric that keeps the rules gets no refusal and no FAIL of this kind, and
 every other outcome in this note is the same for it in both releases.
