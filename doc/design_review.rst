@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case that
 was worked by hand. The plan was changed for every one of them. The last
 column names the test or run of this repository that covers the case. Test
-names are runs of the top testbench (``+test=NAME``) unless another bench or
-check is named.
+names are tests of the top testbench (``+test=NAME``, where a run may chain
+several) unless another bench or check is named.
 
 First review
 ------------
@@ -130,10 +130,12 @@ Found during closure
 
 Two faults showed only on the finished design: one when the top's mutants
 were scored, one when the keyed RTL was run on the base's random stream.
-Neither has a fix in the frozen base RTL. The second has one in release 1.1
-of the keyed revision, which also mends the other holds of the same shape
-that a reading of the keyed RTL found (rows CR-2a to CR-2g and section Holds
-of the ingress).
+Neither has a fix in the base RTL. The second has one in release 1.1 of the
+keyed revision, which also mends the other holds of the same shape that a
+reading of the keyed RTL found (rows CR-2a to CR-2g and section Holds of the
+ingress). Directed tests written from the interface note and the
+specification then found four faults in release 1.1 (rows CR-3 to CR-6),
+which release 1.2 mends in the top's RTL of both revisions.
 
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | id   | severity | failing case                  | fix                         | covered by                  |
@@ -204,9 +206,9 @@ of the ingress).
 | CR-2e| serious  | A root configuration waits,   | Keyed release 1.1: the      | Keyed bench second_root:    |
 |      |          | then a second one comes while | second configuration is     | the legal order is held and |
 |      |          | a job before the first still  | refused with its root beat, | runs, and the breach is     |
-|      |          | needs its node fetch. The     | unless the first waits on   | refused and changes neither |
-|      |          | second is staged and its root | no beat still to come.      | depth nor root.             |
-|      |          | beat is held.                 |                             |                             |
+|      |          | needs its node fetch. The     | unless the first waits on   | refused and changes no      |
+|      |          | second is staged and its root | no beat still to come.      | root; refused_depth (row    |
+|      |          | beat is held.                 |                             | CR-6) judges the depth.     |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 | CR-2f| serious  | A key load waits, then a      | Keyed release 1.1: one key  | Keyed bench second_key: the |
 |      |          | second key load comes while a | load is queued at a time,   | refused load changes no     |
@@ -227,6 +229,47 @@ of the ingress).
 |      |          | flush, the flush waits for U, |                             |                             |
 |      |          | and U waits for its fetch,    |                             |                             |
 |      |          | behind that chunk.            |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-3 | serious  | A pin fill of a valid pair    | Release 1.2, both           | failed_fill: a failed       |
+|      |          | with one child wrong in DRAM, | revisions: the fill's step  | refill of a valid pair and  |
+|      |          | then an update whose pinned   | computes the digest only.   | of a pair that an update    |
+|      |          | sibling is that child, then a | After a match a second step | left dirty, then a flush    |
+|      |          | flush. The fill got FAIL, but | passes the children into    | whose write-backs must be   |
+|      |          | its children had been written | the pair, so a failed fill  | the true nodes.             |
+|      |          | into the pair when they       | writes nothing.             |                             |
+|      |          | passed through, and the flush |                             |                             |
+|      |          | wrote a wrong root.           |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-4 | serious  | Updates, then a pin fill of a | Release 1.2, both           | sibling_order: the case at  |
+|      |          | pair at level 5, then a later | revisions: below level 8 an | D = 9 and four random       |
+|      |          | update through that pair. An  | update keeps the level it   | rounds of its shape. The    |
+|      |          | earlier update's range lost   | has written in its range    | exact case passes on the    |
+|      |          | the level it had just written | until its next step has     | faulty RTL in this bench,   |
+|      |          | before its next step read the | issued, as the In-flight    | and one round catches it.   |
+|      |          | pinned sibling there, so the  | table section asks.         |                             |
+|      |          | later update's write reached  |                             |                             |
+|      |          | that read and the fill got    |                             |                             |
+|      |          | FAIL.                         |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-5 | serious  | Eight verdicts and releases   | Release 1.2, both           | reset_adjacent: both orders |
+|      |          | wait in the FIFO. crst_n is   | revisions: the read side    | with gaps of 0 to 3 cycles  |
+|      |          | released and rst_n asserted   | alone decides, after 9      | at both clock ratios; the   |
+|      |          | in the same cycle, or the     | cycles of cclk with both    | 16 waiting words come out   |
+|      |          | other way round. Each FIFO    | resets low, and holds a     | once each and nothing else. |
+|      |          | side judged from its own      | clear request until the     |                             |
+|      |          | synchronizer copy that both   | write side acknowledges it. |                             |
+|      |          | resets were active, one side  | Neither side reads the      |                             |
+|      |          | cleared and the other did     | other's pointer meanwhile.  |                             |
+|      |          | not, and stale words came out |                             |                             |
+|      |          | or messages were lost.        |                             |                             |
++------+----------+-------------------------------+-----------------------------+-----------------------------+
+| CR-6 | serious  | Keyed: a root configuration   | Release 1.2, keyed: a       | Keyed bench refused_depth:  |
+|      |          | waits for an update, and a    | refused configuration puts  | the refused configuration   |
+|      |          | second one with another depth | back the depth that the     | behind a waiting one and as |
+|      |          | is refused behind it. The     | ingress held before its     | a third command; later      |
+|      |          | ingress had already loaded    | header.                     | verifies above leaf 1023    |
+|      |          | the refused depth, which cut  |                             | pass with their full index. |
+|      |          | every later leaf index.       |                             |                             |
 +------+----------+-------------------------------+-----------------------------+-----------------------------+
 
 Holds of the ingress

@@ -340,6 +340,10 @@ Minimum lengths:
 - To empty the FIFO, both must be low together for at least 16 cycles of
   each clock.
 
+Resets that are never low together at the pins act alone, however close
+they are. An overlap shorter than 16 cycles of each clock acts either as
+both together or as each alone.
+
 A reset shorter than this may leave the domain in an undefined state until
 the next reset of the required length. After reset the cache and pinned
 pairs are invalid, D is 12 and the root is not valid, so every verify FAILs

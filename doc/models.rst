@@ -68,7 +68,9 @@ order at any time. Each job walks its steps as the specification's walk-step tab
   and always send a write-back. Pinned levels and the root become dirty,
   and a step below level 8 reads its pinned sibling at issue.
 - A pin fill issues one step with three results (left, right and digest)
-  and writes its pair on a match.
+  and writes its pair on a match. The RTL issues it as a check and, after a
+  match, a second step that passes the children into the pair. The fill's
+  write range covers both, so the models' one step stands for the two.
 - A flush waits for every earlier entry, writes back each dirty pinned node
   and the root, and sends flush done. A configuration waits likewise,
   clears every valid, pending and dirty bit and installs its root, which

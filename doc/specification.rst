@@ -86,8 +86,10 @@ update old path, level L   node of own and staged sibling; compared at L
 update new leaf            swap, then pass of the own digest; written at D
 update new path, level L   node of own and the staged sibling (L >= 8) or the
                            pinned sibling read at issue (L < 8); written at L
-pin fill                   node of staged entry 0 and held, echoed, and a pass
-                           of held; left, right and their digest return
+pin fill check             node of staged entry 0 and held, compared with node
+                           p
+pin fill children          after a passing check, a pass of held and then of
+                           staged entry 0, written into pair p
 ========================== ===================================================
 
 The operand order of a node follows the position of the path node: when the
@@ -127,9 +129,11 @@ touches P at level L and:
 1. K has still to write level L (any step of J), or
 2. the step writes P, L is 8 or more, and K's reader flag is set.
 
-A pin fill's step is at level Lp - 1 on the pair that holds node p (the root
-for p = 1) and at level Lp on pair p, and is held if either is held. Its pair
-is made invalid when the step issues, not at admission.
+Each of a pin fill's two steps is at level Lp - 1 on the pair that holds
+node p (the root for p = 1) and at level Lp on pair p, and is held if either
+is held. Its pair is made invalid when the check's digest returns, not at
+admission, and its children are written only after a passing check, so
+that a child that DRAM got wrong never reaches the pair.
 
 A configuration or flush waits until no entry admitted before it remains.
 While it waits or runs, the steps of later entries are held. Because an
@@ -172,7 +176,12 @@ first word of a message carries its kind, so the read side derives
 - The write side commits its pointer when a message's last word is written.
   The read side commits its pointer when the last word of a message is taken.
   A reset of one side returns that side's working pointer to its committed
-  one. The committed pointers are cleared only when both resets are active.
+  one. The committed pointers are cleared only when the read side has seen
+  both resets active for 9 cycles of ``cclk`` in a row. It then holds a
+  clear request until the write side acknowledges it, so both sides clear
+  together, and neither reads the other's pointer while it jumps to zero.
+  Pin resets that never overlap look like an overlap of at most 6 cycles
+  there, and an overlap of 16 cycles of each clock like one of at least 12.
 - Each side publishes its committed pointer in Gray code through a two-flop
   synchronizer. The published value steps one code at a time towards the
   committed pointer, one step a cycle, so the other clock can only ever
@@ -180,7 +189,8 @@ first word of a message carries its kind, so the read side derives
   own domain.
 - Egress room is 64 words less the words written and not yet freed, less the
   words reserved. The controller reserves before a step and returns what the
-  result did not use.
+  result did not use. A passing pin-fill check keeps its two words for the
+  verdict and release that follow its children.
 
 Clocks, resets and modes
 ------------------------
@@ -198,8 +208,9 @@ shift both   10 ns      mode shift
   every flop. Flops use synchronous reset, because ASAP7 has no scan flop
   with asynchronous reset. The lane's ``rst_n`` is the top's synchronized
   core reset, registered once more at the top.
-- Each side of the FIFO also synchronizes the other side's reset, to know
-  when both are active.
+- The FIFO read side also synchronizes the core reset, to decide when both
+  resets are active. The clear request and its acknowledgement cross
+  through two-flop synchronizers.
 - Modes are ``func`` (``scan_en`` low by case analysis) and ``shift`` (both
   clocks at 10 ns, ``scan_en`` timed). Flops are swapped to scan flops after
   the floorplan and stitched by location after the first global placement.
@@ -207,8 +218,8 @@ shift both   10 ns      mode shift
   ``u_lane3`` and then through the top's own flops.
 - Clock gates are ICGx1 cells behind the ``tiller_clock_gate`` wrapper, with
   SE on ``scan_en``. Each engine's state is gated by its own gate.
-- The crossings are the Gray pointers, the reset sensing between the FIFO
-  sides, and the raw resets. Each is bounded by a set_max_delay of 1.0 ns.
+- The crossings are the Gray pointers, the core reset sensed by the FIFO
+  read side, the FIFO clear handshake and the raw resets. Each is bounded by a set_max_delay of 1.0 ns.
 
 Ports and budgets
 -----------------
@@ -755,7 +766,10 @@ refuse_idle                1      new in release 1.1, controller to dispatcher:
 fail_idle                  1      new in release 1.1: the controller takes the
                                   next spoiled job
 command_refused,           1, 1   new in release 1.1: the staged command was
-refused_data                      refused, and it had a root or key beat
+refused_data                      refused, and it had a root or key beat;
+                                  refused_data also goes to the ingress, which
+                                  puts back the depth that it held before that
+                                  configuration's header
 ========================== ====== ==============================================
 
 Size

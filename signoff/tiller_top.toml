@@ -51,8 +51,13 @@ reason = "FIFO pointers, published one Gray code a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.*", "u_cache_reset_sync.*"]
-reason = "each FIFO side senses the other side's synchronized reset to empty the FIFO when both are active"
+from = ["u_core_reset_sync.*"]
+reason = "the FIFO read side senses the core's synchronized reset, to decide that both resets are active"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_read.clear_request*", "u_egress.u_write.clear_done*"]
+reason = "FIFO clear handshake, a level held until the other side answers"
 
 [[timing.port]]
 name = "*"

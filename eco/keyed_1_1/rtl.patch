@@ -526,6 +526,77 @@ index fdc9cc2..e79c97d 100644
        end
      end
    end
+diff --git a/rtl/top/tiller_ingress.sv b/rtl/top/tiller_ingress.sv
+index 1e2bceb..bafcc60 100644
+--- a/rtl/top/tiller_ingress.sv
++++ b/rtl/top/tiller_ingress.sv
+@@ -14,6 +14,7 @@ module tiller_ingress
+   input  logic [2:0]       s_axis_tuser,
+ 
+   input  logic             init_busy,
++  input  logic             config_refused,     // the staged configuration was refused
+ 
+   // DECODED BEAT
+   output logic             beat_valid,
+@@ -126,6 +127,7 @@ module tiller_ingress
+   logic                  config_key;     // the next configuration beat is a key
+   logic                  command_open;
+   logic [3:0]            depth;
++  logic [3:0]            depth_kept;     // depth before the last configuration header
+ 
+   logic [SLOTS-1:0] slot_hit;
+   logic             slot_ok;
+@@ -230,7 +232,6 @@ module tiller_ingress
+       config_root <= 1'b0;
+       config_key <= 1'b0;
+       command_open <= 1'b0;
+-      depth <= 4'd12;
+     end else if (pop) begin
+       for (int s = 0; s < SLOTS; s++) begin
+         if (slot_hit[s] && job_beat) begin
+@@ -249,9 +250,6 @@ module tiller_ingress
+         config_open <= ~head_last;
+         config_root <= ~config_open & config_select;
+         config_key <= ~config_open & key_select;
+-        if (!config_open && config_select) begin
+-          depth <= head_data[3:0];
+-        end
+       end
+       if (command_beat) begin
+         command_open <= ~head_last;
+@@ -259,6 +257,24 @@ module tiller_ingress
+     end
+   end
+ 
++  // CONFIGURED DEPTH
++  // A refused configuration puts back the depth from before its header. Its
++  // root or key beat stays in the decoded beat register until the refusal,
++  // so no later header has been cut with the refused depth.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      depth <= 4'd12;
++      depth_kept <= 4'd12;
++    end else if (config_refused) begin
++      depth <= depth_kept;
++    end else if (pop && config_beat && !config_open && (config_select || key_select)) begin
++      depth_kept <= depth;
++      if (config_select) begin
++        depth <= head_data[3:0];
++      end
++    end
++  end
++
+   // DECODED BEAT REGISTER
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -309,5 +325,7 @@ module tiller_ingress
+                      3'(beat_hold) + 3'(beat_command) + 3'(beat_root) + 3'(beat_key);
+ 
+   a_one_kind: assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || kinds_set == 3'd1);
++  a_refused_data_held: assert property (@(posedge clk) disable iff (!rst_n)
++    !config_refused || (beat_valid && (beat_root || beat_key)));
+ 
+ endmodule
 diff --git a/rtl/top/tiller_order.sv b/rtl/top/tiller_order.sv
 index b82de21..c848269 100644
 --- a/rtl/top/tiller_order.sv
@@ -982,7 +1053,7 @@ index 4ef72d1..60d509c 100644
    // After rst_n the walk runs one node on every slot's engine, with zero
    // operands and slot 0, which is zero then. Its results carry TAG_ROOT as
 diff --git a/rtl/top/tiller_top.sv b/rtl/top/tiller_top.sv
-index be5ee65..480b92d 100644
+index be5ee65..bc4fcaa 100644
 --- a/rtl/top/tiller_top.sv
 +++ b/rtl/top/tiller_top.sv
 @@ -89,6 +89,19 @@ module tiller_top
@@ -1005,7 +1076,15 @@ index be5ee65..480b92d 100644
    logic [4*TABLE_ENTRIES-1:0] sibling_ready;
    logic                       request_valid;
    logic                       request_ready;
-@@ -222,6 +235,19 @@ module tiller_top
+@@ -153,6 +166,7 @@ module tiller_top
+     .s_axis_tid   (s_axis_tid),
+     .s_axis_tuser (s_axis_tuser),
+     .init_busy    (init_busy),
++    .config_refused(refused_data),
+     .beat_valid   (beat_valid),
+     .beat_ready   (beat_ready),
+     .beat_header  (beat_header),
+@@ -222,6 +236,19 @@ module tiller_top
      .inputs_done_valid(inputs_done_valid),
      .inputs_done_slot (inputs_done_slot),
      .sibling_ready    (sibling_ready),
@@ -1025,7 +1104,7 @@ index be5ee65..480b92d 100644
      .request_valid    (request_valid),
      .request_ready    (request_ready),
      .request_key      (request_key),
-@@ -384,6 +410,19 @@ module tiller_top
+@@ -384,6 +411,19 @@ module tiller_top
      .inputs_done_valid(inputs_done_valid),
      .inputs_done_slot (inputs_done_slot),
      .sibling_ready    (sibling_ready),

@@ -24,9 +24,9 @@ set_load 10 [get_ports {m_axis_* scan_out*}]
 
 # CROSSINGS
 # Every path into the first stage of an egress synchronizer comes from the
-# other clock: a Gray pointer or the other side's reset. Each one keeps a
-# bound of 1.0 ns from launch to capture, and its hold check is dropped,
-# because the two clocks have no phase to each other.
+# other clock: a Gray pointer, the core reset or the clear handshake. Each
+# one keeps a bound of 1.0 ns from launch to capture, and its hold check is
+# dropped, because the two clocks have no phase to each other.
 set core_side_first [get_pins {u_egress.u_write.*_sync.stage1*/D}]
 set cache_side_first [get_pins {u_egress.u_read.*_sync.stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -to $core_side_first

@@ -21,6 +21,8 @@ module tiller_egress (
 
   logic [6:0]  write_gray;
   logic [6:0]  read_gray;
+  logic        clear_request;
+  logic        clear_done;
   logic        fifo_write_enable;
   logic [5:0]  fifo_write_address;
   logic [63:0] fifo_write_data;
@@ -32,7 +34,8 @@ module tiller_egress (
   tiller_fifo_write u_write (
     .clk               (clk),
     .rst_n             (rst_n),
-    .crst_n            (crst_n),
+    .clear_request     (clear_request),
+    .clear_done        (clear_done),
     .write_valid       (write_valid),
     .write_data        (write_data),
     .write_last        (write_last),
@@ -61,6 +64,8 @@ module tiller_egress (
     .cclk             (cclk),
     .crst_n           (crst_n),
     .rst_n            (rst_n),
+    .clear_request    (clear_request),
+    .clear_done       (clear_done),
     .write_gray       (write_gray),
     .read_gray        (read_gray),
     .fifo_read_enable (fifo_read_enable),

@@ -4,6 +4,10 @@ module tiller_fifo_read (
   input  logic        crst_n,
   input  logic        rst_n,               // core reset, from clk
 
+  // CLEAR HANDSHAKE
+  output logic        clear_request,
+  input  logic        clear_done,          // from clk
+
   // POINTER CROSSING
   input  logic [6:0]  write_gray,          // from clk
   output logic [6:0]  read_gray,
@@ -43,6 +47,14 @@ module tiller_fifo_read (
     .sync_out(write_gray_sync)
   );
 
+  logic done_sync;
+
+  tiller_sync #(.WIDTH(1)) u_clear_done_sync (
+    .clk     (cclk),
+    .async_in(clear_done),
+    .sync_out(done_sync)
+  );
+
   logic [6:0] write_pointer;             // committed write pointer as seen here
 
   always_ff @(posedge cclk) begin
@@ -69,13 +81,43 @@ module tiller_fifo_read (
   assign skid_free = skid_first ^ skid_count[0];
   assign held = 3'(m_axis_tvalid) + 3'(skid_count) + 3'(pending);
 
+  // CLEAR DECISION
+  // This side alone decides that both resets are active, and only after it
+  // has seen both low for OVERLAP cycles in a row. At the specified clocks,
+  // pin resets that never overlap can look like an overlap of up to six
+  // cycles here, because the core reset arrives through four flops and
+  // crst_n through two. An overlap of 16 cycles of each clock shows as at
+  // least twelve.
+  localparam int OVERLAP = 9;
+
+  logic               both_low;
+  logic [OVERLAP-2:0] overlap_history;
+  logic               overlap_long;
+  logic               done_late;             // done_sync one cycle later
+  logic               clear;
+  logic               busy;
+
+  assign both_low = !crst_n && !core_reset_n;
+  assign overlap_long = both_low && (&overlap_history);
+
+  // The request is forced high by a long overlap, whatever its state, so
+  // that it is known after power-up. It falls one cycle after this side
+  // has cleared, which puts the jump of read_gray ahead of it.
+  always_ff @(posedge cclk) begin
+    overlap_history <= {overlap_history[OVERLAP-3:0], both_low};
+    clear_request <= overlap_long || (clear_request && !done_late);
+    done_late <= done_sync;
+  end
+
+  assign clear = clear_request && done_sync;
+  assign busy = clear_request || done_sync;
+
   // POINTERS
-  // Both resets together empty the FIFO. A word taken in the first cycle of
-  // crst_n still counts, because the receiver saw the handshake. The working
-  // pointers return to the registered committed pointer, which holds that
-  // word from the second cycle of the reset on, to keep m_axis_tready off
-  // their paths.
-  logic       clear;
+  // A word taken in the first cycle of crst_n still counts, because the
+  // receiver saw the handshake. The working pointers return to the
+  // registered committed pointer, which holds that word from the second
+  // cycle of the reset on, to keep m_axis_tready off their paths. Nothing
+  // is fetched while a clear is in progress, since write_gray jumps then.
   logic [6:0] fetch_pointer;
   logic [6:0] fetch_pointer_next;
   logic [6:0] taken_pointer;
@@ -83,8 +125,7 @@ module tiller_fifo_read (
   logic [6:0] committed;
   logic [6:0] committed_next;
 
-  assign clear = !crst_n && !core_reset_n;
-  assign fetch = crst_n && (fetch_pointer != write_pointer) && (held < 3'd3);
+  assign fetch = crst_n && !busy && (fetch_pointer != write_pointer) && (held < 3'd3);
 
   always_comb begin
     fetch_pointer_next = fetch ? fetch_pointer + 1'b1 : fetch_pointer;

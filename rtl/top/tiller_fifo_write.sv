@@ -2,7 +2,10 @@
 module tiller_fifo_write (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        crst_n,              // cache reset, from cclk
+
+  // CLEAR HANDSHAKE
+  input  logic        clear_request,       // from cclk
+  output logic        clear_done,
 
   // CONTROLLER PORT
   input  logic        write_valid,
@@ -21,13 +24,13 @@ module tiller_fifo_write (
 );
 
   // SYNCHRONIZERS
-  logic       cache_reset_n;
+  logic       clear;
   logic [6:0] read_gray_sync;
 
-  tiller_sync #(.WIDTH(1)) u_cache_reset_sync (
+  tiller_sync #(.WIDTH(1)) u_clear_request_sync (
     .clk     (clk),
-    .async_in(crst_n),
-    .sync_out(cache_reset_n)
+    .async_in(clear_request),
+    .sync_out(clear)
   );
 
   tiller_sync #(.WIDTH(7)) u_read_pointer_sync (
@@ -45,15 +48,14 @@ module tiller_fifo_write (
   end
 
   // POINTERS
-  // Both resets together empty the FIFO. The core reset alone drops the
-  // message being written and keeps every committed one.
-  logic       clear;
+  // The read side decides when the FIFO is emptied and holds clear_request
+  // until clear_done comes back, so both sides always clear together. The
+  // core reset alone drops the message being written and keeps every
+  // committed one.
   logic [6:0] write_pointer;
   logic [6:0] write_pointer_next;
   logic [6:0] committed;
   logic [6:0] committed_next;
-
-  assign clear = !rst_n && !cache_reset_n;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -74,6 +76,7 @@ module tiller_fifo_write (
   always_ff @(posedge clk) begin
     write_pointer <= write_pointer_next;
     committed <= committed_next;
+    clear_done <= clear;
   end
 
   // A word written during rst_n lands above the committed pointer and is
@@ -84,9 +87,17 @@ module tiller_fifo_write (
 
   // ROOM
   // Room is registered from the next write pointer, so it already counts a
-  // word written in this cycle.
+  // word written in this cycle. While a clear is in progress the read
+  // pointer jumps to zero and may be sampled between codes, so zero is used
+  // in its place until clear_done has fallen.
+  logic       ignore_read;
+  logic [6:0] read_seen;
+
+  assign ignore_read = clear || clear_done;
+  assign read_seen = ignore_read ? 7'd0 : read_pointer;
+
   always_ff @(posedge clk) begin
-    room <= 7'd64 - (write_pointer_next - read_pointer);
+    room <= 7'd64 - (write_pointer_next - read_seen);
   end
 
   // PUBLISHED POINTER
@@ -96,5 +107,15 @@ module tiller_fifo_write (
     .target(committed),
     .gray  (write_gray)
   );
+
+  // CHECKS
+  // A clear can reach this side a few cycles after rst_n has risen. The
+  // controller writes nothing then, because its initialization runs for 256
+  // cycles after the reset.
+  always_ff @(posedge clk) begin
+    if (clear && write_valid) begin
+      assert (1'b0);
+    end
+  end
 
 endmodule

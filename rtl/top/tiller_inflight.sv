@@ -85,6 +85,8 @@ module tiller_inflight
   // The write range is not stored. An update has levels 0 to D to write
   // during its old-path check and levels 0 to its current level after it,
   // a pin fill has its own level, and write_enable clears the range.
+  // Below level 8 it also keeps the level just written until the next step
+  // has issued.
   logic [N-1:0] state_inputs;
   logic [N-1:0] write_enable;
   logic [N-1:0] entry_reader;
@@ -189,10 +191,12 @@ module tiller_inflight
 
   // HOLD CHECK
   logic [3:0]   parent_level;
+  logic [3:0]   grandparent_level;
   logic [N-1:0] earlier;
   logic [N-1:0] hold;
 
   assign parent_level = check_level - 4'd1;
+  assign grandparent_level = check_level - 4'd2;
 
   always_comb begin
     earlier = '0;
@@ -216,6 +220,7 @@ module tiller_inflight
       logic        touch;
       logic        touch_parent;
       logic [3:0]  high;
+      logic        keep_written;
       logic        writes_level;
       logic        writes_parent;
 
@@ -223,14 +228,19 @@ module tiller_inflight
       touch = (differ & check_mask) == 12'd0;
       touch_parent = (differ & check_parent_mask) == 12'd0;
       high = entry_new_path[k] ? entry_level[k] : depth;
+      // An update's step below level 8 reads its pinned sibling at the level
+      // that its last result wrote, so that level (entry_level + 1) stays in
+      // the range until the step has issued. It is matched by equality on the
+      // shared parent levels to keep an adder out of the compare.
+      keep_written = entry_new_path[k] && !entry_issued[k] && !entry_level[k][3];
       // A pin fill also holds its parent's level, because its check reads
       // node p there when the digest returns, long after the step issued.
       if (entry_kind[k] == KIND_PIN_FILL) begin
         writes_level = write_enable[k] && (check_level == entry_level[k] || check_level + 4'd1 == entry_level[k]);
         writes_parent = write_enable[k] && (parent_level == entry_level[k] || parent_level + 4'd1 == entry_level[k]);
       end else begin
-        writes_level = write_enable[k] && check_level <= high;
-        writes_parent = write_enable[k] && parent_level <= high;
+        writes_level = write_enable[k] && (check_level <= high || (keep_written && parent_level == entry_level[k]));
+        writes_parent = write_enable[k] && (parent_level <= high || (keep_written && grandparent_level == entry_level[k]));
       end
       hold[k] = earlier[k] && ((touch && writes_level) ||
                                (check_writes && check_level >= 4'd8 && touch && entry_reader[k]) ||

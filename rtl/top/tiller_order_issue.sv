@@ -199,15 +199,23 @@ module tiller_order_issue
       end
       default: begin
         writes = 1'b1;
-        two = 1'b1;
         first_left = SRC_STAGED;
         first_right = SRC_HELD;
-        first_echo = 1'b1;
         first_tag = TAG_PIN_CHECK;
         first_level = pair_level;
         first_index = {4'd0, pair & ~(8'd1 << pair_level)};
-        second_left = SRC_HELD;
-        second_tag = TAG_PIN_RIGHT;
+        // A fill's entry has new_path set once its check has passed. Only
+        // then are the children passed through to the pair, held first and
+        // staged entry 0 last, in the room that the check reserved.
+        if (entry_new_path[candidate]) begin
+          need = 3'd0;
+          two = 1'b1;
+          first_kind = JOB_PASS;
+          first_left = SRC_HELD;
+          first_tag = TAG_PIN_RIGHT;
+          second_left = SRC_STAGED;
+          second_tag = TAG_PIN_CHECK;
+        end
       end
     endcase
   end

@@ -392,7 +392,7 @@ module tiller_order_result
         tag_enable = 1'b1;
         tag_write = 1'b1;
         tag_address = fill_state_address;
-        tag_write_data[{3'd0, fill_state_base}] = 1'b0;
+        tag_write_data[{3'd0, fill_state_base}] = 1'b1;
       end
     end
 
@@ -421,11 +421,14 @@ module tiller_order_result
         way_right_enable = side;
         way_right_write = side;
       end
-      if (action == ACT_FILL_CHECK && pin_pass) begin
+      // The check makes the pair invalid, and only a passed check lets the
+      // children in, because DRAM can send a wrong child. The left child's
+      // result, which comes last, makes the pair valid.
+      if (action == ACT_FILL_CHECK) begin
         tag_enable = 1'b1;
         tag_write = 1'b1;
         tag_address = fill_state_address;
-        tag_write_data[{3'd0, fill_state_base}] = 1'b1;
+        tag_write_data[{3'd0, fill_state_base}] = 1'b0;
       end
     end
   end
@@ -448,16 +451,17 @@ module tiller_order_result
       end
       ACT_OLD_LINE: verdict = hit && !hit_equal;
       ACT_OLD_PIN: verdict = !pin_pass;
-      ACT_FILL_CHECK: begin
+      ACT_FILL_CHECK: verdict = !pin_pass;
+      ACT_FILL_LEFT: begin
         verdict = 1'b1;
-        verdict_pass = pin_pass;
+        verdict_pass = 1'b1;
       end
       default: ;
     endcase
   end
 
   assign update_enable = stage[6] && action != ACT_NONE && action != ACT_ROOT &&
-                         action != ACT_ECHO && action != ACT_FILL_LEFT && action != ACT_FILL_RIGHT;
+                         action != ACT_ECHO && action != ACT_FILL_RIGHT;
   assign update_slot = slot;
   assign update_install_level = 2'(level - 4'd9);
   assign update_install_way = install_way;
@@ -499,6 +503,13 @@ module tiller_order_result
         update_pass = 1'b1;
       end
       ACT_FILL_CHECK: begin
+        update_close = !pin_pass;
+        update_ready = pin_pass;
+        update_new_path = pin_pass;
+        update_write_enable = pin_pass;
+        update_level = level;
+      end
+      ACT_FILL_LEFT: begin
         update_close = 1'b1;
         update_level = level;
       end
