@@ -71,14 +71,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=mixed +seed=2",
-      "+test=reset_core +seed=3 +sweep=8",
-      "+test=reset_cache +seed=4 +sweep=8 +cclk_ns=0.993",
+      "+test=reset_core,reset_adjacent +seed=3 +sweep=8",
+      "+test=reset_cache,reset_adjacent +seed=4 +sweep=8 +cclk_ns=0.993",
       "+test=reset_both +seed=5 +sweep=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=backpressure +seed=6",
       "+test=forged +seed=7",
-      "+test=pinfill +seed=8",
+      "+test=pinfill,failed_fill +seed=8",
       "+test=race +seed=9",
-      "+test=flush_root +seed=10",
+      "+test=flush_root,sibling_order +seed=10",
       "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=config_pair +seed=12"
     ]

@@ -71,16 +71,16 @@
     "plusargs": [
       "+test=workload,spoil_chunk,second_key +seed=1 +keyed",
       "+test=mixed,spoil_fetch +seed=2 +keyed",
-      "+test=reset_core,reset_key +seed=3 +sweep=8 +keyed",
-      "+test=reset_cache,spoil_digest,third_job +seed=4 +sweep=8 +cclk_ns=0.993 +keyed",
+      "+test=reset_core,reset_key,reset_adjacent +seed=3 +sweep=8 +keyed",
+      "+test=reset_cache,spoil_digest,third_job,reset_adjacent +seed=4 +sweep=8 +cclk_ns=0.993 +keyed",
       "+test=reset_both,third_command +seed=5 +sweep=5 +verilator+rand+reset+2 +verilator+seed+5 +keyed",
       "+test=backpressure,spoil_chain +seed=6 +keyed",
       "+test=forged,epoch_flip +seed=7 +keyed",
-      "+test=pinfill,epoch_mix +seed=8 +keyed",
+      "+test=pinfill,epoch_mix,failed_fill +seed=8 +keyed",
       "+test=race,key_order +seed=9 +keyed",
-      "+test=flush_root,second_root +seed=10 +keyed",
+      "+test=flush_root,second_root,sibling_order +seed=10 +keyed",
       "+test=random,slot_retire +seed=11 +verilator+rand+reset+2 +verilator+seed+11 +keyed",
-      "+test=config_pair +seed=12 +keyed"
+      "+test=config_pair,refused_depth +seed=12 +keyed"
     ]
   },
   "spec": "doc/interface.rst",

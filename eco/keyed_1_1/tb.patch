@@ -1,5 +1,5 @@
 diff --git a/tb/model/tiller_model_pkg.sv b/tb/model/tiller_model_pkg.sv
-index 27e744b..2673714 100644
+index 4dd748d..2ae4caf 100644
 --- a/tb/model/tiller_model_pkg.sv
 +++ b/tb/model/tiller_model_pkg.sv
 @@ -28,6 +28,22 @@ package tiller_model_pkg;
@@ -68,7 +68,7 @@ index 27e744b..2673714 100644
                                      message.pass == EXPECT_PASS ? "PASS" : message.pass == EXPECT_FAIL ? "FAIL" : "PASS/FAIL",
                                      message.index);
        MSG_WRITE_BACK: return $sformatf("write-back level %0d node %0d epoch %0d digest %h", message.level, message.node,
-@@ -264,6 +300,15 @@ package tiller_model_pkg;
+@@ -265,6 +301,15 @@ package tiller_model_pkg;
      bit flip_epoch;                               // header bit 16 of a pin fill or configuration
      bit same_block;                               // update with the present data of its leaf
  
@@ -84,7 +84,7 @@ index 27e744b..2673714 100644
      // scheduling
      longint not_before;
      int after_admit [$];
-@@ -337,6 +382,12 @@ package tiller_model_pkg;
+@@ -339,6 +384,12 @@ package tiller_model_pkg;
        flip_levels = 0;
        flip_epoch = 0;
        same_block = 0;
@@ -97,7 +97,7 @@ index 27e744b..2673714 100644
        not_before = 0;
        start_after = -1;
        start_offset = 0;
-@@ -403,6 +454,7 @@ package tiller_model_pkg;
+@@ -406,6 +457,7 @@ package tiller_model_pkg;
      bit current_slot;
      bit root_epoch;
      bit pinned_epoch [512];                       // bit beside the dirty bit of a pinned node
@@ -105,7 +105,7 @@ index 27e744b..2673714 100644
  
      function new();
        root_in_flush = 1;
-@@ -430,6 +482,7 @@ package tiller_model_pkg;
+@@ -434,6 +486,7 @@ package tiller_model_pkg;
        slot_key[1] = '0;
        current_slot = 0;
        root_epoch = 0;
@@ -113,7 +113,7 @@ index 27e744b..2673714 100644
        clear_state();
      endfunction
  
-@@ -545,6 +598,10 @@ package tiller_model_pkg;
+@@ -549,6 +602,10 @@ package tiller_model_pkg;
        job.epoch = epoch;
        job.expected.delete();
        job.position = 0;
@@ -124,7 +124,7 @@ index 27e744b..2673714 100644
        case (job.kind)
          KIND_VERIFY: admit_verify(job);
          KIND_UPDATE: admit_update(job);
-@@ -684,6 +741,12 @@ package tiller_model_pkg;
+@@ -691,6 +748,12 @@ package tiller_model_pkg;
        job.expected.push_back(release_message(job.slot));
      endfunction
  
@@ -137,7 +137,7 @@ index 27e744b..2673714 100644
      function void admit_flush(tiller_job job);
        job.epoch = epoch;
        job.expected.delete();
-@@ -718,6 +781,110 @@ package tiller_model_pkg;
+@@ -725,6 +788,110 @@ package tiller_model_pkg;
          end
        end
      endfunction
@@ -249,7 +249,7 @@ index 27e744b..2673714 100644
  
  endpackage
 diff --git a/tb/top/tiller_top_tb.sv b/tb/top/tiller_top_tb.sv
-index aa44ea1..33cb051 100644
+index 3610dd9..e39af68 100644
 --- a/tb/top/tiller_top_tb.sv
 +++ b/tb/top/tiller_top_tb.sv
 @@ -71,6 +71,9 @@ module tiller_top_tb;
@@ -262,7 +262,7 @@ index aa44ea1..33cb051 100644
  
    typedef struct packed {
      logic [255:0] data;
-@@ -126,6 +129,11 @@ module tiller_top_tb;
+@@ -127,6 +130,11 @@ module tiller_top_tb;
    int          key_tail;                          // key load whose key beat was taken last
    int          beats_behind;                      // beats taken since that key beat
  
@@ -274,7 +274,7 @@ index aa44ea1..33cb051 100644
    // INGRESS STATE
    beat_t       unit_beats [$];
    int          unit_items [$];
-@@ -184,6 +192,12 @@ module tiller_top_tb;
+@@ -185,6 +193,12 @@ module tiller_top_tb;
    function automatic void check_complete();
      foreach (jobs[i]) begin
        if (jobs[i].lost) continue;
@@ -287,7 +287,7 @@ index aa44ea1..33cb051 100644
        if (jobs[i].kind == KIND_DISCARD || jobs[i].kind == KIND_CONFIG || jobs[i].kind == KIND_KEY_LOAD
            || jobs[i].kind == KIND_SWAP) begin
          if (!jobs[i].sent) fail($sformatf("%s was never sent", jobs[i].name()));
-@@ -281,7 +295,7 @@ module tiller_top_tb;
+@@ -282,7 +296,7 @@ module tiller_top_tb;
        int waiting;
        foreach (earlier[i]) begin
          other = earlier[i];
@@ -296,7 +296,7 @@ index aa44ea1..33cb051 100644
          if (other.kind == KIND_DISCARD) continue;
          if (control(other.kind)) begin
            if (!other.admitted && job.kind != KIND_DISCARD) job.after_admit.push_back(other.id);
-@@ -423,13 +437,15 @@ module tiller_top_tb;
+@@ -425,13 +439,15 @@ module tiller_top_tb;
          if (cycle < jobs[job.start_after].header_cycle + job.start_offset) return 0;
        end
        foreach (job.after_admit[i]) begin
@@ -315,7 +315,7 @@ index aa44ea1..33cb051 100644
        end
        foreach (job.after_sent[i]) begin
          if (!jobs[job.after_sent[i]].sent && !jobs[job.after_sent[i]].lost && !jobs[job.after_sent[i]].released) return 0;
-@@ -637,6 +653,64 @@ module tiller_top_tb;
+@@ -648,6 +664,64 @@ module tiller_top_tb;
        end
      endfunction
  
@@ -380,7 +380,7 @@ index aa44ea1..33cb051 100644
      static function void beat_taken();
        tiller_job job;
        beats_taken++;
-@@ -658,17 +732,18 @@ module tiller_top_tb;
+@@ -669,17 +743,18 @@ module tiller_top_tb;
        if (current_item < 0) return;
        job = jobs[current_item];
        if (job.lost) return;
@@ -404,7 +404,7 @@ index aa44ea1..33cb051 100644
          ROLE_TAIL: begin
            job.tail_cycle = cycle;
            if (job.kind == KIND_KEY_LOAD) begin
-@@ -686,13 +761,25 @@ module tiller_top_tb;
+@@ -697,13 +772,25 @@ module tiller_top_tb;
        slot_current[slot] = -1;
        for (int i = 0; i < slot_queue[slot].size(); i++) begin
          job = jobs[slot_queue[slot][i]];
@@ -431,7 +431,7 @@ index aa44ea1..33cb051 100644
    // INGRESS DRIVER
    always @(posedge clk) begin
      cycle++;
-@@ -721,6 +808,15 @@ module tiller_top_tb;
+@@ -732,6 +819,15 @@ module tiller_top_tb;
      end
      if (gap_left > 0 && !s_axis_tvalid) gap_left--;
  
@@ -447,7 +447,7 @@ index aa44ea1..33cb051 100644
      s_axis_tvalid <= beat_ready && gap_left == 0;
      s_axis_tdata <= current_beat.data;
      s_axis_tid <= current_beat.id;
-@@ -736,7 +832,7 @@ module tiller_top_tb;
+@@ -747,7 +843,7 @@ module tiller_top_tb;
        if (expected.kind != seen.kind) return 0;
        case (expected.kind)
          MSG_VERDICT: return expected.slot == seen.slot && expected.job_kind == seen.job_kind
@@ -456,7 +456,7 @@ index aa44ea1..33cb051 100644
                              && (expected.pass == EXPECT_EITHER || expected.pass == seen.pass);
          MSG_RELEASE: return expected.slot == seen.slot;
          MSG_WRITE_BACK: return expected.level == seen.level && expected.node == seen.node && expected.digest == seen.digest
-@@ -806,6 +902,7 @@ module tiller_top_tb;
+@@ -817,6 +913,7 @@ module tiller_top_tb;
            settle(job);
            remove_open(job.id);
            ingress::slot_released(job.slot);
@@ -464,7 +464,7 @@ index aa44ea1..33cb051 100644
          end
        end
      endfunction
-@@ -931,16 +1028,41 @@ module tiller_top_tb;
+@@ -942,16 +1039,41 @@ module tiller_top_tb;
          end else begin
            void'(open_flushes.pop_front());
          end
@@ -507,7 +507,7 @@ index aa44ea1..33cb051 100644
          MSG_WRITE_BACK: begin
            if (seen.level >= 9) receive_update_write_back(seen);
            else receive_flush_message(seen);
-@@ -961,7 +1083,12 @@ module tiller_top_tb;
+@@ -972,7 +1094,12 @@ module tiller_top_tb;
            seen.job_kind = first[56:55];
            seen.pass = {1'b0, first[54]};
            seen.index = first[11:0];
@@ -521,16 +521,16 @@ index aa44ea1..33cb051 100644
          end
          MSG_WRITE_BACK: begin
            seen.epoch = first[52];
-@@ -1224,6 +1351,8 @@ module tiller_top_tb;
-         owed_fetches[slot].delete();
+@@ -1236,6 +1363,8 @@ module tiller_top_tb;
        end
        control_head = controls.size();
+       prompt_jobs.delete();
 +      refusals.delete();
 +      stall_count = 0;
        unit_beats.delete();
        unit_items.delete();
        unit_roles.delete();
-@@ -2925,6 +3054,567 @@ module tiller_top_tb;
+@@ -3140,6 +3269,641 @@ module tiller_top_tb;
        jobs[id].same_block = 1;
        plan(id, EXPECT_PASS);
      endfunction
@@ -1095,10 +1095,84 @@ index aa44ea1..33cb051 100644
 +      expect_held(held, early_fill);
 +      expect_refused(refused);
 +    endtask
++
++    // REFUSED_DEPTH: a refused root configuration of another depth, first behind a
++    // waiting root configuration, then as the third command behind a waiting key
++    // load and flush
++    // An update's packet is still coming when the waiting commands arrive, so
++    // the configuration of depth 10 behind them is refused. The verifies of
++    // leaves at 1024 and above that follow must keep their full index at
++    // D = 12. The tree uses slot 0 alone, so that the key load of slot 1
++    // keeps the keyed fabric rules.
++    static task test_refused_depth();
++      tiller_tree tree;
++      tiller_tree shallow;
++      int leaves [$];
++      int early;
++      int first;
++      int load;
++      int flush_id;
++      int refused;
++
++      leaves = '{700, 3695, 2222};
++      tree = new_tree(12, 64'(seed) * 149 + 1, leaves, EPOCHS_SLOT0);
++      shallow = new_tree(10, 64'(seed) * 149 + 2, '{}, EPOCHS_SLOT0);
++      stream_start(tree);
++      auto_slots = SLOTS - 1;
++      pin_fill_paths(leaves);
++      wait_quiet(20);
++
++      // behind a waiting root configuration
++      early = directed(KIND_UPDATE, SLOTS - 1, leaves[0]);
++      first = configure(tree);
++      directed_control(first);
++      refused = configure(shallow);
++      directed_control(refused);
++      fabric_depth = 12;
++      plan(early, EXPECT_PASS);
++      send_header(early);
++      send_blocks(early, 20);
++      // The root beat is taken from the tree once the update is admitted, so
++      // that the configuration carries the root as the update leaves it.
++      while (!jobs[early].header_taken) @(posedge clk);
++      send_control(first);
++      send_control(refused);
++      send_blocks(early, 108);
++      send_fetch(early);
++      pin_fill_paths('{leaves[1], leaves[2]});
++      plan(verify(-1, leaves[1]), EXPECT_PASS);
++      plan(verify(-1, leaves[2]), EXPECT_PASS);
++      wait_quiet(20);
++      check_plan();
++      expect_refused(refused);
++
++      // behind a waiting key load and flush
++      early = directed(KIND_UPDATE, SLOTS - 1, leaves[0]);
++      load = key_load(1, random_word(64'(seed), 64'h6b31_3151));
++      directed_control(load);
++      flush_id = flush();
++      directed_control(flush_id);
++      refused = configure(shallow);
++      directed_control(refused);
++      fabric_depth = 12;
++      plan(early, EXPECT_PASS);
++      send_header(early);
++      send_blocks(early, 20);
++      send_control(load);
++      send_control(flush_id);
++      send_control(refused);
++      send_blocks(early, 108);
++      send_fetch(early);
++      plan(verify(-1, leaves[1]), EXPECT_PASS);
++      plan(verify(-1, leaves[2]), EXPECT_PASS);
++      wait_quiet(20);
++      check_plan();
++      expect_refused(refused);
++    endtask
    endclass
  
    // START
-@@ -3018,6 +3708,8 @@ module tiller_top_tb;
+@@ -3233,6 +3997,8 @@ module tiller_top_tb;
      ready_rise = 0;
      key_tail = -1;
      beats_behind = 0;
@@ -1107,7 +1181,7 @@ index aa44ea1..33cb051 100644
      test_number = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      split_tests(test_name);
-@@ -3053,6 +3745,14 @@ module tiller_top_tb;
+@@ -3271,6 +4037,15 @@ module tiller_top_tb;
          "key_order": tests::test_key_order();
          "reset_key": tests::test_reset_key();
          "slot_retire": tests::test_slot_retire();
@@ -1119,10 +1193,11 @@ index aa44ea1..33cb051 100644
 +        "third_command": tests::test_third_command();
 +        "second_root": tests::test_second_root();
 +        "second_key": tests::test_second_key();
++        "refused_depth": tests::test_refused_depth();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        $display("test %s done at cycle %0d: %0d beats in, %0d messages out", test_name, cycle, beats_taken, messages_taken);
-@@ -3087,6 +3787,7 @@ module tiller_top_tb;
+@@ -3305,6 +4080,7 @@ module tiller_top_tb;
      ready_mode = READY_HIGH;
      ready_percent = 100;
      tests::clear_choices();

@@ -276,6 +276,7 @@ package tiller_model_pkg;
     bit forge_block;
     bit forge_old;
     bit forge_left;
+    bit forge_right;
     int forge_levels;                             // bit L: sibling at level L
 
     // scheduling
@@ -341,6 +342,7 @@ package tiller_model_pkg;
       forge_block = 0;
       forge_old = 0;
       forge_left = 0;
+      forge_right = 0;
       forge_levels = 0;
       not_before = 0;
       start_after = -1;
@@ -392,6 +394,7 @@ package tiller_model_pkg;
     bit root_valid;
     tiller_tree tree;
     bit pin_valid [256];
+    bit pin_known [256];                          // filled since the last configuration, so the pair holds the tree
     bit dirty [512];                              // node index, root included
     int status [4096];                            // cache line of each pair, levels 9 to D
     int owner [4096];
@@ -409,6 +412,7 @@ package tiller_model_pkg;
 
     function void clear_state();
       foreach (pin_valid[i]) pin_valid[i] = 0;
+      foreach (pin_known[i]) pin_known[i] = 0;
       foreach (dirty[i]) dirty[i] = 0;
       foreach (status[i]) status[i] = LINE_ABSENT;
       foreach (owner[i]) owner[i] = -1;
@@ -616,9 +620,11 @@ package tiller_model_pkg;
       pass = tree != null && root_valid && pin_valid[pair] && computed == tree.node[leaf_node >> (depth - 8)];
 
       if (pass) begin
-        // the new path reads the pinned siblings above level 8
+        // The new path reads the pinned siblings above level 8. A pair that a
+        // failed refill left invalid still holds the tree's nodes, because
+        // updates write their pinned nodes whether or not the pair is valid.
         for (int level = 1; level <= 7; level++) begin
-          if (!pin_valid[leaf_node >> (depth - level + 1)]) job.undetermined = 1;
+          if (!pin_known[leaf_node >> (depth - level + 1)]) job.undetermined = 1;
         end
         new_leaf = hash_leaf(tree_start(), job.beats);
         tree.set_leaf(job.index, job.version, new_leaf);
@@ -642,6 +648,7 @@ package tiller_model_pkg;
       pass = tree != null && parent_valid
              && hash_node(tree_start(), job.left, job.right) == tree.node[job.index];
       pin_valid[job.index] = pass;
+      if (pass) pin_known[job.index] = 1;
       job.compressions = 2;
       job.expected.push_back(verdict_message(job.slot, KIND_PIN_FILL, pass ? EXPECT_PASS : EXPECT_FAIL, job.index));
       job.expected.push_back(release_message(job.slot));

@@ -94,6 +94,7 @@ module tiller_top_tb;
 
   // RUN STATE
   string       test_name;
+  string       test_list [$];                     // tests of the run, each from both resets
   bit          tracing;                           // +trace: beats, words, admissions and messages
   int          seed;
   int          sweep_points;
@@ -125,6 +126,7 @@ module tiller_top_tb;
   int          auto_slots;
   int          slot_order [SLOTS];                // consecutive entries are on different lanes
   int          owed_fetches [SLOTS][$];           // sent jobs whose node fetch is held back
+  int          prompt_jobs [$];                   // headers that go ahead of the round robin, in turn
 
   // INGRESS STATE
   beat_t       unit_beats [$];
@@ -382,6 +384,7 @@ module tiller_top_tb;
         job.left = source.node[2 * job.index];
         job.right = source.node[2 * job.index + 1];
         if (job.forge_left) job.left = forge(job.left);
+        if (job.forge_right) job.right = forge(job.right);
       end
       default: ;
     endcase
@@ -538,6 +541,15 @@ module tiller_top_tb;
       if (can_start(job)) begin
         emit_control(job);
         control_head++;
+        return;
+      end
+    end
+    // A test places a prompt job's header to the cycle, so it does not wait
+    // for its turn.
+    if (prompt_jobs.size() > 0) begin
+      job = jobs[prompt_jobs[0]];
+      if (can_start(job) && emit_slot(job.slot)) begin
+        void'(prompt_jobs.pop_front());
         return;
       end
     end
@@ -1025,6 +1037,7 @@ module tiller_top_tb;
       owed_fetches[slot].delete();
     end
     control_head = controls.size();
+    prompt_jobs.delete();
     unit_beats.delete();
     unit_items.delete();
     unit_roles.delete();
@@ -1167,6 +1180,7 @@ module tiller_top_tb;
   task automatic start_up();
     rst_n = 1'b0;
     crst_n = 1'b0;
+    core_reset_seen(1);
     fork
       repeat (16) @(posedge clk);
       repeat (16) @(posedge cclk);
@@ -2230,6 +2244,209 @@ module tiller_top_tb;
     check_plan();
   endtask
 
+  // FAILED_FILL: failed refills of a valid pair and of a pair with a dirty node
+  // Leaf 3243 passes through node 14 at level 3, so the update's level-2
+  // step reads node 15 from pair 7 as its pinned sibling, after a refill of
+  // pair 7 whose node 15 is forged. Leaf 1000 lies under node 2 and shares
+  // no pinned pair with it but pair 1. Its level-8 node is dirty when the
+  // refill of the pair that holds it fails, and the flush must write back
+  // the update's value.
+  task automatic test_failed_fill();
+    tiller_tree tree;
+    int leaves [$];
+    int id;
+    int node;
+
+    leaves = '{3243, 1000};
+    tree = new(12, 64'(seed) * 67 + 11, leaves);
+    start_up();
+    void'(configure(tree));
+    pin_fill_paths(leaves);
+    id = pin_fill(-1, 7);
+    jobs[id].forge_right = 1;
+    plan(id, EXPECT_FAIL);
+    plan(update(-1, leaves[0]), EXPECT_PASS);
+    plan(update(-1, leaves[1]), EXPECT_PASS);
+    node = pair_of(12, 9, leaves[1]);
+    id = pin_fill(-1, node >> 1);
+    if (node % 2 == 0) jobs[id].forge_left = 1;
+    else jobs[id].forge_right = 1;
+    plan(id, EXPECT_FAIL);
+    void'(flush());
+    wait_quiet();
+    check_plan();
+  endtask
+
+  // SIBLING_ORDER: an update admitted after a pin fill writes the node that an
+  // earlier update reads as its pinned sibling
+  // The earlier updates are admitted in the order given, one a cycle. The
+  // fill's header follows the first of them by fill_gap cycles and the
+  // later update's header follows the fill's by later_gap cycles. The fill
+  // carries the children as the earlier updates leave them and must pass.
+  task automatic sibling_round(int pair, int earlier [$], int later, int fill_gap, int later_gap);
+    int first;
+    int previous;
+    int id;
+    int fill;
+
+    previous = -1;
+    foreach (earlier[i]) begin
+      id = update(-1, earlier[i]);
+      if (previous < 0) first = id;
+      else jobs[id].start_after = previous;
+      plan(id, EXPECT_PASS);
+      previous = id;
+    end
+    fill = pin_fill(-1, pair);
+    jobs[fill].after_release.delete();
+    jobs[fill].start_after = first;
+    jobs[fill].start_offset = fill_gap - 1;
+    plan(fill, EXPECT_PASS);
+    id = update(-1, later);
+    jobs[id].start_after = fill;
+    jobs[id].start_offset = later_gap - 1;
+    plan(id, EXPECT_PASS);
+    prompt_jobs = '{fill, id};
+    wait_quiet(20);
+    check_plan();
+    if (jobs[fill].header_cycle <= jobs[previous].header_cycle) begin
+      fail($sformatf("test: %s was admitted before %s", jobs[fill].name(), jobs[previous].name()));
+    end
+    $display("sibling round: fill %0d cycles after the first update, later update %0d cycles after the fill",
+             jobs[fill].header_cycle - jobs[first].header_cycle, jobs[id].header_cycle - jobs[fill].header_cycle);
+  endtask
+
+  // Leaves 0 to 31 at D = 9 lie under pair 16 (nodes 32 and 33 at level 5).
+  // In the first round leaf 30 writes node 67 and its level-5 step reads
+  // node 66, which leaf 21 writes after the fill. The random rounds take one
+  // to six earlier leaves in level-8 subtrees of their own, and a later leaf
+  // beside one of them at level 6.
+  task automatic test_sibling_order();
+    tiller_tree tree;
+    int leaves [$];
+    int earlier [$];
+    bit used [16];
+    int count;
+    int leaf;
+    int later;
+
+    for (int i = 0; i < 32; i++) leaves.push_back(i);
+    tree = new(9, 64'(seed) * 73 + 5, leaves);
+    start_up();
+    void'(configure(tree));
+    pin_fill_paths(leaves);
+    wait_quiet(20);
+    sibling_round(16, '{9, 29, 30, 7, 11}, 21, 5, 5);
+
+    for (int round = 0; round < 4; round++) begin
+      foreach (used[i]) used[i] = 0;
+      earlier.delete();
+      count = random_range(1, 6);
+      while (earlier.size() < count) begin
+        leaf = random_range(0, 31);
+        if (used[leaf >> 1]) continue;
+        used[leaf >> 1] = 1;
+        earlier.push_back(leaf);
+      end
+      later = -1;
+      for (int tries = 0; tries < 16 && later < 0; tries++) begin
+        leaf = ((earlier[random_range(0, count - 1)] ^ 8) & ~7) | random_range(0, 7);
+        if (!used[leaf >> 1]) later = leaf;
+      end
+      while (later < 0) begin
+        leaf = random_range(0, 31);
+        if (!used[leaf >> 1]) later = leaf;
+      end
+      $display("sibling round %0d: earlier leaves %p, later leaf %0d", round, earlier, later);
+      sibling_round(16, earlier, later, random_range(count + 1, 40), random_range(4, 40));
+    end
+  endtask
+
+  // RESET_ADJACENT: rst_n right after crst_n, and crst_n right after rst_n, with
+  // sixteen words waiting in the FIFO
+  // The two resets are never low together at the pins, so each acts alone
+  // and every waiting word leaves once. The gap runs from 0 to 3 cycles of
+  // the clock of the second reset.
+  task automatic test_reset_adjacent();
+    tiller_tree tree;
+    int fills [$];
+    longint words_before;
+    bit cache_first;
+    int gap;
+    string form;
+
+    tree = new(9, 64'(seed) * 79 + 7, '{5});
+    start_up();
+    for (int trial = 0; trial < 8; trial++) begin
+      cache_first = trial < 4;
+      gap = trial % 4;
+      form = $sformatf("%s first, gap %0d", cache_first ? "crst_n" : "rst_n", gap);
+      ready_mode = READY_LOW;
+      void'(configure(tree));
+      fills.delete();
+      for (int pair = 1; pair <= 8; pair++) fills.push_back(pin_fill(-1, pair));
+      wait_cycles(1500);
+      if (!m_axis_tvalid) fail($sformatf("trial %0d: no message waits in the FIFO", trial));
+      words_before = words_taken;
+
+      if (cache_first) begin
+        @(posedge cclk);
+        #(cclk_period * 0.3);
+        crst_n = 1'b0;
+        repeat (16) @(posedge cclk);
+        #(cclk_period * 0.3);
+        crst_n = 1'b1;
+        if (gap > 0) begin
+          repeat (gap) @(posedge clk);
+          #(clk_period * 0.3);
+        end
+        rst_n = 1'b0;
+        core_reset_seen(0);
+        repeat (16) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        init_end = cycle + 256;
+      end else begin
+        @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        core_reset_seen(0);
+        repeat (16) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        init_end = cycle + 256;
+        if (gap > 0) begin
+          repeat (gap) @(posedge cclk);
+          #(cclk_period * 0.3);
+        end
+        crst_n = 1'b0;
+        repeat (16) @(posedge cclk);
+        #(cclk_period * 0.3);
+        crst_n = 1'b1;
+      end
+
+      drain();
+      $display("reset trial %0d (%s): %0d words after the resets", trial, form, words_taken - words_before);
+      if (words_taken - words_before != 16) begin
+        fail($sformatf("trial %0d (%s): %0d words left the FIFO after the resets, where 16 were waiting", trial, form,
+                       words_taken - words_before));
+      end
+      foreach (fills[i]) begin
+        if (jobs[fills[i]].position < jobs[fills[i]].expected.size()) begin
+          fail($sformatf("trial %0d (%s): %s: %s never arrived", trial, form, jobs[fills[i]].name(),
+                         message_text(jobs[fills[i]].expected[jobs[fills[i]].position])));
+        end
+      end
+    end
+
+    ready_mode = READY_HIGH;
+    void'(configure(tree));
+    pin_fill_paths('{5});
+    plan(verify(-1, 5), EXPECT_PASS);
+    wait_quiet();
+    check_plan();
+  endtask
+
   // MAIN
   // From a random start the design's own assertions would judge state that
   // the reset has not reached yet, so they wait for the first reset.
@@ -2299,29 +2516,60 @@ module tiller_top_tb;
     if (!$value$plusargs("cclk_ns=%f", cclk_period)) cclk_period = 1.0;
     random_state = mix64(64'(seed) + 64'h7411_e4);
     if (random_state == 0) random_state = 64'h1;
-    cycle_limit = 400000;
     model = new();
     $display("test %s, seed %0d, clk %0.3f ns, cclk %0.3f ns", test_name, seed, clk_period, cclk_period);
 
     if (sha_self_test() != 0) fail("the SHA-256 package fails its self-test");
 
-    case (test_name)
-      "workload": test_workload(0);
-      "mixed": test_workload(1);
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
-      "reset_cache": test_reset_cache();
-      "reset_both": test_reset_both();
-      "forged": test_forged();
-      "pinfill": test_pinfill();
-      "race": test_race();
-      "flush_root": test_flush_root();
-      "random": test_random();
-      "config_pair": test_config_pair();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("test %s done at cycle %0d: %0d beats in, %0d messages out", test_name, cycle, beats_taken, messages_taken);
+    split_tests(test_name);
+    foreach (test_list[i]) begin
+      begin_test(test_list[i]);
+      case (test_name)
+        "workload": test_workload(0);
+        "mixed": test_workload(1);
+        "backpressure": test_backpressure();
+        "reset_core": test_reset_core();
+        "reset_cache": test_reset_cache();
+        "reset_both": test_reset_both();
+        "forged": test_forged();
+        "pinfill": test_pinfill();
+        "race": test_race();
+        "flush_root": test_flush_root();
+        "random": test_random();
+        "config_pair": test_config_pair();
+        "failed_fill": test_failed_fill();
+        "sibling_order": test_sibling_order();
+        "reset_adjacent": test_reset_adjacent();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("test %s done at cycle %0d: %0d beats in, %0d messages out", test_name, cycle, beats_taken, messages_taken);
+    end
+    test_name = test_list.size() == 1 ? test_list[0] : $sformatf("%s and %0d more", test_list[0], test_list.size() - 1);
     finish_run();
   end
+
+  // A run may chain tests (+test=pinfill,failed_fill), each from both resets.
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Each test gets the bench settings of a fresh run.
+  function automatic void begin_test(string name);
+    test_name = name;
+    auto_slots = SLOTS;
+    next_slot = 0;
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    clear_choices();
+    cycle_limit = cycle + 400000;
+  endfunction
 
 endmodule
