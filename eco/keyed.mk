@@ -38,11 +38,6 @@ keyed-%: $(KEYED_SRC)/applied
 
 include eco/keyed/scan.mk
 
-# The hand-off views of both revisions.
-ifeq ($(KEYED_REVISION),)
-handoff: keyed-handoff
-endif
-
 # CONTINUOUS INTEGRATION
 # The keyed lane's function checks, and the keyed lane through global
 # placement with its equivalence, early and floorplan checks, one after

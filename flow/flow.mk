@@ -453,31 +453,24 @@ handoff: $(HANDOFF)/tiller_lane/tiller_lane.v $(HANDOFF)/tiller_top/tiller_top.v
 
 # RELEASE MANIFEST
 # make handoff ends with the SHA-256 of each level's final DEF and hand-off
-# views, base and keyed 1.0 and 1.1, in build/handoff/manifest.sha256. make
+# views, in both revisions, in build/handoff/manifest.sha256. make
 # manifest-check sums the same files again and compares them with the
 # release's committed manifest, so that a rebuilt release can be compared
-# with the released one after the old build is gone. Release 1.1's holds
-# release 1.0's 40 entries unchanged (run release_1_1).
+# with the released one after the old build is gone.
 ifeq ($(KEYED_REVISION),)
-RELEASE_MANIFEST ?= runs/release_1_1.sha256
+RELEASE_MANIFEST ?= runs/release_1_2.sha256
 MANIFEST := $(HANDOFF)/manifest.sha256
 MANIFEST_SCRIPT := flow/scripts/release_manifest.py
 handoff_views = $(addprefix $(1)/$(2)/$(2),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .func.sdc .shift.sdc)
-MANIFEST_FILES_1_0 = $(LANE_FINAL_DEF) $(TOP_FINAL_DEF) $(KEYED)/lane/tiller_lane.final.def $(KEYED)/top/tiller_top.final.def \
-	$(foreach folder,$(HANDOFF) $(HANDOFF)/keyed,$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(folder),$(design))))
-MANIFEST_FILES = $(MANIFEST_FILES_1_0) $(KEYED11_TOP)/tiller_top.final.def \
-	$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(HANDOFF)/keyed11,$(design)))
+MANIFEST_FILES = $(LANE_FINAL_DEF) $(TOP_FINAL_DEF) $(KEYED)/lane/tiller_lane.final.def $(KEYED11_TOP)/tiller_top.final.def \
+	$(foreach folder,$(HANDOFF) $(HANDOFF)/keyed11,$(foreach design,tiller_lane tiller_top,$(call handoff_views,$(folder),$(design))))
 
 handoff:
 	python3 $(MANIFEST_SCRIPT) write $(MANIFEST) $(MANIFEST_FILES)
 
-# manifest-check-1-0 compares release 1.0's files alone with its manifest.
-.PHONY: manifest-check manifest-check-1-0 manifest-check-fails
+.PHONY: manifest-check manifest-check-fails
 manifest-check:
 	python3 $(MANIFEST_SCRIPT) check $(RELEASE_MANIFEST) $(HANDOFF)/manifest.check.sha256 $(MANIFEST_FILES)
-
-manifest-check-1-0:
-	python3 $(MANIFEST_SCRIPT) check runs/release_1_0.sha256 $(HANDOFF)/manifest.check_1_0.sha256 $(MANIFEST_FILES_1_0)
 
 # The comparison on two bad inputs that need no layout: the release manifest
 # against a copy whose first sum is altered, and against a copy without its

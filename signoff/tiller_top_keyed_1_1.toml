@@ -7,14 +7,12 @@ synth = "build/keyed11/top_new/synth/tiller_top.v"
 def = "build/keyed11/top_new/tiller_top.final.def"
 gds = "build/keyed11/top_new/tiller_top.gds"
 
-# The 1.1 keyed top is a new layout of the 1.1 RTL in the frozen floorplan,
-# since the routed ECO into the 1.0 keyed top missed setup (run
-# keyed_top_eco_1). It keeps the outline and pins of the 1.0 keyed top,
-# which keeps the base revision's.
+# The keyed top is laid out in the frozen floorplan of the base top and
+# keeps its outline and pins.
 [frozen]
-start = "build/keyed/top/tiller_top.final.def"
+start = "build/top/tiller_top.final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.1 changes the keyed top's RTL only, in the outline and pins of release 1.0"
+reason = "the keyed revision changes the top's RTL only, in the outline and pins of the base revision"
 
 [[mode]]
 name = "func"
@@ -61,8 +59,13 @@ reason = "FIFO pointers, published one Gray code a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.*", "u_cache_reset_sync.*"]
-reason = "each FIFO side senses the other side's synchronized reset to empty the FIFO when both are active"
+from = ["u_core_reset_sync.*"]
+reason = "the FIFO read side senses the core's synchronized reset, to decide that both resets are active"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_read.clear_request*", "u_egress.u_write.clear_done*"]
+reason = "FIFO clear handshake, a level held until the other side answers"
 
 [[timing.port]]
 name = "*"
