@@ -18,3 +18,15 @@ foreach corner {slow fast} {
     -fields {fanout cap slew} -digits 1 > $prefix.$corner.hold.rpt
   report_clock_latency -corner $corner > $prefix.$corner.latency.rpt
 }
+
+# LINKS BETWEEN THE CLOCKS
+# In shift the scan chains cross between clk and cclk, timed as in one
+# clock. Their worst hold slack bounds the skew between the two clock pins.
+if {$mode == "shift" && [llength [get_clocks -quiet cclk]]} {
+  foreach {from to} {clk cclk cclk clk} {
+    report_checks -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to] \
+      -format full_clock_expanded -digits 1 > $prefix.fast.$from.$to.hold.rpt
+    report_checks -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to] \
+      -digits 1 > $prefix.slow.$from.$to.setup.rpt
+  }
+}
