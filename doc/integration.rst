@@ -106,9 +106,15 @@ Test
 
 The block has full scan with eight chains, ``scan_in[7:0]`` on the west edge
 and ``scan_out[7:0]`` on the east edge, shifted at 100 MHz (10 ns) with
-``scan_en`` high. In functional operation ``scan_en`` must be low. The chains run
-through ``u_lane0`` to ``u_lane3`` first and then through the top's own
-flops.
+``scan_en`` high. In shift both clocks must come from one source, with their
+pins within 30 ps of each other. The shift constraints time ``clk`` and
+``cclk`` as one clock, and each chain that holds ``cclk`` flops crosses
+between the two clocks twice, without a lock-up latch. Those links hold with
+at least 33.9 ps to spare at FF with the pins in phase (run ``release_1_2``,
+layout timing in mode shift), and the hand-off timing views cover the
+functional mode only. In functional operation ``scan_en`` must be low. The
+chains run through ``u_lane0`` to ``u_lane3`` first and then through the
+top's own flops.
 
 In the keyed revision scan shift reads all flops on the chains, the key
 slots and the registers that a key passes through included. The chip's test
