@@ -249,7 +249,7 @@ index 4dd748d..2ae4caf 100644
  
  endpackage
 diff --git a/tb/top/tiller_top_tb.sv b/tb/top/tiller_top_tb.sv
-index 3610dd9..e39af68 100644
+index 6131484..219f85c 100644
 --- a/tb/top/tiller_top_tb.sv
 +++ b/tb/top/tiller_top_tb.sv
 @@ -71,6 +71,9 @@ module tiller_top_tb;
@@ -530,7 +530,7 @@ index 3610dd9..e39af68 100644
        unit_beats.delete();
        unit_items.delete();
        unit_roles.delete();
-@@ -3140,6 +3269,641 @@ module tiller_top_tb;
+@@ -3156,6 +3285,645 @@ module tiller_top_tb;
        jobs[id].same_block = 1;
        plan(id, EXPECT_PASS);
      endfunction
@@ -1147,6 +1147,10 @@ index 3610dd9..e39af68 100644
 +      expect_refused(refused);
 +
 +      // behind a waiting key load and flush
++      // The configuration above cleared the pinned pairs on leaf 700's path,
++      // so they are filled again before its second update.
++      pin_fill_paths('{leaves[0]});
++      wait_quiet(20);
 +      early = directed(KIND_UPDATE, SLOTS - 1, leaves[0]);
 +      load = key_load(1, random_word(64'(seed), 64'h6b31_3151));
 +      directed_control(load);
@@ -1172,7 +1176,7 @@ index 3610dd9..e39af68 100644
    endclass
  
    // START
-@@ -3233,6 +3997,8 @@ module tiller_top_tb;
+@@ -3249,6 +4017,8 @@ module tiller_top_tb;
      ready_rise = 0;
      key_tail = -1;
      beats_behind = 0;
@@ -1181,7 +1185,7 @@ index 3610dd9..e39af68 100644
      test_number = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      split_tests(test_name);
-@@ -3271,6 +4037,15 @@ module tiller_top_tb;
+@@ -3287,6 +4057,15 @@ module tiller_top_tb;
          "key_order": tests::test_key_order();
          "reset_key": tests::test_reset_key();
          "slot_retire": tests::test_slot_retire();
@@ -1197,7 +1201,7 @@ index 3610dd9..e39af68 100644
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        $display("test %s done at cycle %0d: %0d beats in, %0d messages out", test_name, cycle, beats_taken, messages_taken);
-@@ -3305,6 +4080,7 @@ module tiller_top_tb;
+@@ -3321,6 +4100,7 @@ module tiller_top_tb;
      ready_mode = READY_HIGH;
      ready_percent = 100;
      tests::clear_choices();

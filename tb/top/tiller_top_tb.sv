@@ -2371,12 +2371,28 @@ module tiller_top_tb;
     tiller_tree tree;
     int fills [$];
     longint words_before;
+    longint start;
+    int fill_time;
     bit cache_first;
     int gap;
     string form;
 
     tree = new(9, 64'(seed) * 79 + 7, '{5});
     start_up();
+
+    // fill time
+    // The interface note sets no time for the chain of fills from pair 1 to
+    // pair 8, and a core reset drops every message not yet written. Each trial
+    // therefore waits twice the time that the chain takes here with the egress
+    // open, so that all 16 words are in the FIFO before the resets.
+    ready_mode = READY_HIGH;
+    start = cycle;
+    void'(configure(tree));
+    for (int pair = 1; pair <= 8; pair++) fills.push_back(pin_fill(-1, pair));
+    foreach (fills[i]) wait_done(fills[i]);
+    fill_time = int'(cycle - start);
+    $display("reset_adjacent: the fills took %0d cycles with the egress open", fill_time);
+
     for (int trial = 0; trial < 8; trial++) begin
       cache_first = trial < 4;
       gap = trial % 4;
@@ -2385,7 +2401,7 @@ module tiller_top_tb;
       void'(configure(tree));
       fills.delete();
       for (int pair = 1; pair <= 8; pair++) fills.push_back(pin_fill(-1, pair));
-      wait_cycles(1500);
+      wait_cycles(2 * fill_time);
       if (!m_axis_tvalid) fail($sformatf("trial %0d: no message waits in the FIFO", trial));
       words_before = words_taken;
 
