@@ -28,22 +28,22 @@ tiller_lane_keyed,wire_length_um,415380
 tiller_top,bench_block_bytes,147456
 tiller_top,bench_compressions,2340
 tiller_top,bench_engines,12
-tiller_top,bench_workload_cycles,12907
-tiller_top,block_gbytes_per_s,10.282
-tiller_top,cell_area_um2,6436.47
+tiller_top,bench_workload_cycles,12909
+tiller_top,block_gbytes_per_s,10.2805
+tiller_top,cell_area_um2,6418.19
 tiller_top,core_area_um2,96328.2
 tiller_top,die_area_um2,99053.8
-tiller_top,engine_occupancy,0.982025
-tiller_top,excepted_endpoints,80
+tiller_top,engine_occupancy,0.981873
+tiller_top,excepted_endpoints,84
 tiller_top,exceptions,13
-tiller_top,hold_slack_ns,0.008124
+tiller_top,hold_slack_ns,0.00604
 tiller_top,max_delays_ns,1
 tiller_top,period_ns,1.111
-tiller_top,power_mw,193.798
-tiller_top,setup_slack_ns,0.03245
-tiller_top,synth_cells,32092
-tiller_top,timed_endpoints,38426
-tiller_top,wire_length_um,1.21157e+06
+tiller_top,power_mw,193.812
+tiller_top,setup_slack_ns,0.042033
+tiller_top,synth_cells,32587
+tiller_top,timed_endpoints,38481
+tiller_top,wire_length_um,1.14811e+06
 tiller_top_keyed,bench_block_bytes,147456
 tiller_top_keyed,bench_compressions,2340
 tiller_top_keyed,bench_engines,12
@@ -68,17 +68,17 @@ tiller_top_keyed_1_1,bench_compressions,2340
 tiller_top_keyed_1_1,bench_engines,12
 tiller_top_keyed_1_1,bench_workload_cycles,12908
 tiller_top_keyed_1_1,block_gbytes_per_s,10.2813
-tiller_top_keyed_1_1,cell_area_um2,7190.07
+tiller_top_keyed_1_1,cell_area_um2,7043.1
 tiller_top_keyed_1_1,core_area_um2,96328.2
 tiller_top_keyed_1_1,die_area_um2,99053.8
 tiller_top_keyed_1_1,engine_occupancy,0.981949
-tiller_top_keyed_1_1,excepted_endpoints,80
+tiller_top_keyed_1_1,excepted_endpoints,84
 tiller_top_keyed_1_1,exceptions,13
-tiller_top_keyed_1_1,hold_slack_ns,0.008013
+tiller_top_keyed_1_1,hold_slack_ns,0.005964
 tiller_top_keyed_1_1,max_delays_ns,1
 tiller_top_keyed_1_1,period_ns,1.111
-tiller_top_keyed_1_1,power_mw,198.109
-tiller_top_keyed_1_1,setup_slack_ns,0.008258
-tiller_top_keyed_1_1,synth_cells,35632
-tiller_top_keyed_1_1,timed_endpoints,42882
-tiller_top_keyed_1_1,wire_length_um,1.24338e+06
+tiller_top_keyed_1_1,power_mw,197.967
+tiller_top_keyed_1_1,setup_slack_ns,0.039043
+tiller_top_keyed_1_1,synth_cells,35142
+tiller_top_keyed_1_1,timed_endpoints,42972
+tiller_top_keyed_1_1,wire_length_um,1.2477e+06
