@@ -182,8 +182,20 @@ manifest-check`` gave ``PASS manifest: all 40 files as in
 runs/release_1_2.sha256``, and the lanes' 20 files there are those of
 ``runs/release_1_1.sha256``.
 
+Release runs of both tops (``signoff run ... -j 5 --release``, commit
+``c65ca55``, same build, side by side, 07:37 to 08:38), with the same
+mutant scores and every recorded figure compared (21 of 21 each):
+
+::
+
+   SIGNOFF PASS tiller_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tiller_top_keyed_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI: a clean clone of commit ``dc349d8`` with an empty HOME ran ``.ci/run``
+in 18 min 1 s, exit 0, beside those release runs.
+
 Not run for release 1.2: ``make signoff`` as one command from a clean
-checkout, and the sign-off command's release runs (``--release``).
+checkout, and the lanes' release runs (their layouts are release 1.0's).
 
 Open and unchecked
 ------------------

@@ -50,3 +50,5 @@ release_1_1,tiller_top keyed 1.1 (one make signoff from a clean checkout of 8479
 release_1_1,tiller_top keyed 1.1 (signoff run --release on 847999f),6 final and GDS (SIGNOFF PASS; record 21 of 21),clk,8.3 (sign-off SS),0.0,8.0 (sign-off FF),0 (real tracks),0 (drc; router 0),7190.1,not recorded,274.8 x 360.5
 release_1_2,tiller_top (new layout of the release 1.2 RTL in the frozen floorplan),6 final and GDS (SIGNOFF PASS),clk,42.0 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,0 (drc; router 0),6418.2,71.1,274.8 x 360.5
 release_1_2,tiller_top keyed (new layout of the release 1.2 keyed RTL in the frozen floorplan),6 final and GDS (SIGNOFF PASS),clk,39.0 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,0 (drc; router 0),7043.1,71.7,274.8 x 360.5
+release_1_2,tiller_top (signoff run --release on c65ca55),6 final and GDS (SIGNOFF PASS; record 21 of 21),clk,42.0 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,0 (drc; router 0),6418.2,71.1,274.8 x 360.5
+release_1_2,tiller_top keyed (signoff run --release on c65ca55),6 final and GDS (SIGNOFF PASS; record 21 of 21),clk,39.0 (sign-off SS),0.0,6.0 (sign-off FF),not recorded,0 (drc; router 0),7043.1,71.7,274.8 x 360.5
